@@ -1,0 +1,115 @@
+# Piddock-TDM sign-off limits, from the requirements' targets.
+# The outline joins these as a goal on die_area_um2 at RTL freeze.
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size is about 105,000 standard cells; this is a ceiling of twice that
+cells = 210000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+# one core period bounds every crossing and asynchronous input
+max_delay_ns = 6.25
+
+# clocks by mode
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 6.25
+uncertainty_ns = [0.05, 0.19]
+
+[[timing.clock]]
+name = "fab_clk"
+modes = ["func"]
+period_ns = 20.0
+uncertainty_ns = [0.05, 0.19]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift", "capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.19]
+
+# clock ports are driven from the chip's clock tree
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_8"
+
+# functional port budgets
+[[timing.port]]
+name = "rx_*"
+modes = ["func"]
+input_ns = [0.0, 2.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "tx_*"
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "cable_in_*"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "cable_out_*"
+modes = ["func"]
+output_ns = [0.0, 3.1]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "frame_sync"
+modes = ["func"]
+input_ns = [0.0, 2.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# every other port in functional mode, as the pin buses
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.8]
+output_ns = [0.0, 2.8]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# every port in the test modes, 40% of the 40 ns test period
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# throughput of the sustained workload, 48 bits per core cycle each way
+[[goal]]
+figure = "bench_rx_bits_per_cycle"
+min = 48.0
+
+[[goal]]
+figure = "bench_tx_bits_per_cycle"
+min = 48.0
