@@ -280,8 +280,10 @@ Outcome of each access
 
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are accepted and not
 used; each beat of a burst is a transfer of its own. A forwarded transfer
-holds ``ahb_hreadyout`` low until the core has answered, which takes about
-two fabric cycles and three core cycles each way. ERROR is the usual
+holds ``ahb_hreadyout`` low until the core has answered. A register access
+takes six wait cycles and a SCHED read seven, because each toggle passes a
+synchronizer and one more register that keeps a reset of one side from
+being taken as a request or an answer. ERROR is the usual
 two-cycle response: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
 high.
 

@@ -86,7 +86,7 @@ releases it on a ``fab_clk`` edge, so the fabric logic uses it without a
 synchronizer and accepts a transfer in the first cycle after it. Each
 domain's reset state is synchronized into the other, as the interface
 specification describes. The cable stages have no reset. Each reset must be
-held for at least three cycles of ``fab_clk`` so that the other domain sees
+held for at least four cycles of ``fab_clk`` so that the other domain sees
 it.
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0), ``shift``
