@@ -164,8 +164,8 @@ therefore keeps, in slot s, the last bit of the frame that fell on slot s.
 p shows, from two cycles after its k-th ``tx_strobe`` of a frame, the bit in
 slot k mod R of the frame buffer's reading half, or 0 if that slot's valid
 bit is clear. The reading half holds what the entries of the previous
-period wrote. ``tx_data`` is 0 in every period whose previous period did not
-run, and after a core reset.
+period wrote. Every bit that a ``tx_strobe`` loads in a period whose previous
+period did not run is 0, and ``tx_data`` is 0 after a core reset.
 
 A schedule entry e of period P (running on page p) loads, for each lane l,
 the transmit buffer slot e div 2 of pin 2l + (e mod 2), in the half that
@@ -233,9 +233,13 @@ byte addresses. Every register is in the core domain.
      - undefined
      - bits 32h + 31 .. 32h of row r of schedule SRAM m
 
-Unread bits read 0. RUNNING and ACTIVE_PAGE change at W. LOCKED is set when
-the loop acquires ``frame_sync`` and stays set until a core reset. IN_PHASE
-is set by a ``frame_sync`` in phase and cleared by a correction.
+Unread bits read 0. RUNNING and ACTIVE_PAGE change at W, and ACTIVE_PAGE
+takes CTRL.PAGE at every W whether or not the sequencer runs. LOCKED is set
+when the loop acquires ``frame_sync`` and stays set until a core reset.
+IN_PHASE is set by a ``frame_sync`` in phase (not by the acquisition itself)
+and cleared by a correction. The receive counters and the filling half are
+undefined until the first W after acquisition, so bits received before it
+land in undefined slots.
 
 The sequencer counts as running while CTRL.RUN or STATUS.RUNNING is set.
 
@@ -266,7 +270,8 @@ Outcome of each access
      - ERROR, no effect
    * - read of SCHED while running
      - ERROR
-   * - write to RX_RATIO or TX_RATIO with a value of 0 or above SLOTS
+   * - write to RX_RATIO or TX_RATIO with a value of 0 or above SLOTS (the
+       whole 32-bit word is the value, so 0x41 is refused)
      - ERROR, no effect
    * - other write to RX_RATIO or TX_RATIO
      - OKAY; the counters use it from the next boundary (W for transmit,
@@ -297,7 +302,8 @@ Requests that meet on one resource
      - outcome
    * - an entry reads the bank that its own commit writes
      - the read is dropped, lanes on that bank load 0, READ_CONFLICT is set;
-       the commit is written
+       the commit is written. A commit that writes nothing (word, offset or
+       bank out of range) causes no conflict.
    * - a read with distance 0 or above D x n
      - dropped, lanes on that bank load 0, DISTANCE_RANGE is set
    * - a lane naming a bank that the entry does not read, or a bank code of

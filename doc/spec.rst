@@ -20,8 +20,10 @@ Sizes
 -----
 
 ``SLOTS`` is the top-level parameter, the number of slots in a frame. It is
-even and lies between 8 and 36. The block is built with ``SLOTS = 32``; the
-choice is recorded in ``runs/`` with the synthesized cell counts. Every other
+even and lies between 8 and 36. The block is built with ``SLOTS = 26``, the
+even value whose synthesized size (105,866 logic cells, buffers and ties
+aside) comes nearest the planned 105,000; the trial counts are recorded in
+``runs/``. Every other
 size follows from it.
 
 .. list-table::
@@ -29,13 +31,13 @@ size follows from it.
 
    * - quantity
      - rule
-     - at 32 slots
+     - at 26 slots
    * - frame
      - 2 x SLOTS core cycles
-     - 64 cycles
+     - 52 cycles
    * - words in a receive frame (``WORDS``)
      - 96 x SLOTS / 64 = 1.5 x SLOTS
-     - 48
+     - 39
    * - word block of a bank in a frame (``n``)
      - ceil(WORDS / 12)
      - 4
@@ -47,16 +49,16 @@ size follows from it.
      - 60
    * - entries in a schedule page
      - 2 x SLOTS
-     - 64
+     - 52
    * - schedule pages (``PAGES``)
      - min(4, floor(256 / (2 x SLOTS)))
      - 4
    * - receive holding flops
      - 2 x 96 x SLOTS
-     - 6,144
+     - 4,992
    * - transmit frame buffer flops (bit and valid)
      - 2 x 2 x 96 x SLOTS
-     - 12,288
+     - 9,984
    * - ratio counters
      - 96 receive, 96 transmit, each with a live and a shadow ratio
      - 6-bit counters and ratios
@@ -183,8 +185,8 @@ row p x 2 x SLOTS + e of every schedule SRAM, and its 640 bits are SRAM k's
      - reserved, ignored
 
 A bank whose read enable is clear is not read. A bank read is refused, and
-the bank counts as unread for that entry, when the same entry commits to it
-(sticky READ_CONFLICT) or when its distance is 0 or above D x n (sticky
+the bank counts as unread for that entry, when the same entry's commit
+writes it (sticky READ_CONFLICT) or when its distance is 0 or above D x n (sticky
 DISTANCE_RANGE). Both can be set by one entry.
 
 Sequencer and frame counter

@@ -1,5 +1,5 @@
 module piddock_tdm #(
-    parameter SLOTS = 32
+    parameter SLOTS = 26
 ) (
     input  wire         core_clk,
     input  wire         core_rst_n,
