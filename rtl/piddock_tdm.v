@@ -160,7 +160,7 @@ module piddock_tdm #(
     wire                  commit_first;
     wire                  commit_last;
     wire                  commit_entry_valid;
-    wire [48*7-1:0]       x1_sel;
+    wire [48*7-1:0]       x1_sel_s4;
     wire [48*3-1:0]       x2_sel;
     wire [47:0]           lane_valid_s6;
     wire                  wr_valid_s7;
@@ -191,7 +191,7 @@ module piddock_tdm #(
         .commit_first       (commit_first),
         .commit_last        (commit_last),
         .commit_entry_valid (commit_entry_valid),
-        .x1_sel             (x1_sel),
+        .x1_sel_s4          (x1_sel_s4),
         .x2_sel             (x2_sel),
         .lane_valid_s6      (lane_valid_s6),
         .wr_valid_s7        (wr_valid_s7),
@@ -282,10 +282,9 @@ module piddock_tdm #(
 
     tdm_crossbar u_crossbar (
         .clk           (core_clk),
-        .rst_n         (core_reset_n),
         .bank_data     (bank_data),
         .bank_rd_valid (bank_rd_valid),
-        .x1_sel        (x1_sel),
+        .x1_sel_s4     (x1_sel_s4),
         .x2_sel        (x2_sel),
         .lane_valid_s6 (lane_valid_s6),
         .lane_bit      (lane_bit),
