@@ -1,0 +1,28 @@
+source flow/settings.tcl
+
+foreach lib $slow_libs {
+    read_liberty $lib
+}
+read_db $build/5_scan_stitch.odb
+read_sdc $flow_sdc
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers
+
+# settings of the layout tool's own
+if {[info exists ::env(FLOW_HOOK)]} {
+    source $::env(FLOW_HOOK)
+}
+
+# repair
+buffer_ports
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
+detailed_placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement
+
+write_db $build/6_place.odb
+write_def $build/6_place.def

@@ -1,0 +1,85 @@
+# kit
+# Cells and technology are the flow platform's, as sign-off reads them. The SRAM timing views come
+# from the kit itself, because the platform's copies give the data outputs a capacitance limit of
+# 6.4e-14 pF (a value in farads), which no load meets.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set bank_master RM_IHPSG13_1P_64x64_c2_bm_bist
+set schedule_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set macro_lefs [list $platform/lef/$bank_master.lef $platform/lef/$schedule_master.lef]
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $sram_views/lib/${bank_master}_slow_1p08V_125C.lib \
+    $sram_views/lib/${schedule_master}_slow_1p08V_125C.lib]
+set design piddock_tdm
+set build build/flow
+set flow_sdc constraints/piddock_tdm.sdc
+set func_sdc constraints/func.sdc
+
+# floorplan
+# The first synthesis gave 2,433,800 um2 of cells with scan flops and 1,537,700 um2 of SRAMs. At
+# 55% that asks for 7.22 mm2, which 6388 sites by 623 rows (3066.24 x 2354.94 um) give at 1.30:1.
+# The core's margins to the die are multiples of the track pitches and, across the rows, of the
+# row height, so tracks, sites and rows share one origin. Places below are in um from the core's
+# lower left corner.
+set site CoreSite
+set site_width 0.48
+set row_height 3.78
+set core_sites 6388
+set core_rows 623
+set core_margin_x 10.08
+set core_margin_y 11.34
+set track_pitch_x 0.48
+set track_pitch_y 0.42
+set bank_column_x 20.16
+set schedule_column_gap 150.24
+set column_bottom 400.0
+set channel_rows 18
+set pin_keepout_rows 1
+set pinned_rows 3
+set cable_stage_width 80.0
+set mouth_width 400.0
+set select_strip_width 60.0
+set commit_height 60.0
+set reset_reach 60.0
+
+# pins
+set pin_layer_vertical Metal4
+set pin_layer_horizontal Metal3
+set cable_pins_top 380.0
+set scan_pins_bottom 420.0
+set clock_pins_bottom 1800.0
+set ahb_pins_bottom 2000.0
+
+# grid
+set rail_width 0.44
+set strap_width 4.0
+set strap_pitch 60.48
+set strap_offset 15.12
+set macro_strap_width 2.0
+set macro_strap_pitch 20.0
+
+# placement
+# The placed cells and macros may fill the core from the starting 55% up to 65%, to leave the
+# router room.
+set start_utilisation 0.55
+set placed_utilisation 0.65
+set place_density 0.62
+# The seed is the best of four draws. The first crossbar stage moves by up to 1.5 ns between
+# draws, and the others missed the placement target there.
+set place_seed 4
+set signal_layers Metal2-Metal5
+set setup_margin 0.15
+
+# scan
+# Each flop that synthesis may choose has a scan twin with the same pins plus SCD and SCE.
+set scan_twins {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_ports 48
+set fab_scan_port 47
+set max_chain_length 699
