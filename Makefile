@@ -1,0 +1,59 @@
+# Piddock-TDM build: RTL checks, bench, synthesis, layout stages and sign-off.
+# Every stage reads only committed files and the installed tools; results go to build/.
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include tools/tools.mk
+include flow/flow.mk
+include tools/checks.mk
+
+SIGNOFF_CONFIG := signoff/piddock_tdm.toml
+
+.PHONY: help lint bench bench-sim early signoff ci check-grid-em
+
+help:
+	@echo "targets: lint bench bench-sim synth floorplan place report-place picture"
+	@echo "         check-floorplan check-scan check-four-state check-utilization check-clocks"
+	@echo "         check-grid-em equiv-synth early ci signoff"
+
+# rtl lint at the built size and at both ends of the SLOTS range
+lint:
+	@for slots in 8 26 36; do \
+	    verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -GSLOTS=$$slots --top-module piddock_tdm \
+	        +define+FUNCTIONAL -y $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog \
+	        $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	        -v $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	        $$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	        $(RTL_FILES) > build/lint_$$slots.log 2>&1 || { cat build/lint_$$slots.log; exit 1; }; \
+	    echo "lint SLOTS=$$slots: $$(grep -c '%Warning' build/lint_$$slots.log) warnings"; \
+	done
+
+bench:
+	scripts/run_bench.sh
+
+bench-sim:
+	BENCH_SIMULATOR="$(BENCH_SIMULATOR)" scripts/run_bench.sh --simulator
+
+# constraints and taps of the placed design
+early: $(FLOW_BUILD)/6_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out build/signoff-early
+
+# one whole sign-off run
+signoff: $(FLOW_BUILD)/6_place.def
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full
+
+# current density of every grid wire and via, from sign-off's power-grid currents
+check-grid-em:
+	python3 scripts/grid_em.py --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
+	    $(foreach lef,sg13g2_stdcell RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
+	    --cells-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(lef).lef) \
+	    --def $(FLOW_BUILD)/final/$(DESIGN).def $(wildcard $(SIGNOFF_RUN)/ir/*.current.csv)
+
+# what every landing runs (the README's test command)
+ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci
+	$(MAKE) place
+	$(MAKE) check-floorplan check-scan check-four-state check-utilization
+	$(MAKE) early
+	$(MAKE) equiv-synth
