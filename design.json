@@ -62,6 +62,7 @@
       "+test=ratios",
       "+test=pages",
       "+test=regs",
+      "+test=capture",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ],

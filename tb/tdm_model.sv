@@ -10,7 +10,8 @@ module tdm_model #(
   input logic         tx_strobe,
   input logic         frame_sync,
   input logic [191:0] cable_in_data,
-  input logic         cable_in_valid
+  input logic         cable_in_valid,
+  input logic         test_mode
 );
 
   localparam int PINS = 96;
@@ -54,6 +55,7 @@ module tdm_model #(
   string  fault_text;
   realtime assert_time;
   realtime out_time;
+  realtime release_time;
   bit     core_out;
 
   // reset synchronizer
@@ -248,6 +250,7 @@ module tdm_model #(
     fault_text = "";
     assert_time = 0;
     out_time = -1.0e9;
+    release_time = 0;
     period_id = 0;
     period_start = 0;
     run_start_period = -1;
@@ -272,6 +275,9 @@ module tdm_model #(
     assert_time = $realtime;
     core_reset_state();
   end
+
+  always @(posedge core_rst_n)
+    release_time = $realtime;
 
   always @(posedge core_clk) step();
 
@@ -330,7 +336,14 @@ module tdm_model #(
     active = sync2;
     sync2 = sync1;
     sync1 = 1;
-    if (sync2 && !active) begin
+
+    // test mode bypasses the synchronizer, so the core leaves reset with the pin
+    if (test_mode) begin
+      active = 1;
+      if (!core_out)
+        out_time = release_time;
+      core_out = 1;
+    end else if (sync2 && !active) begin
       out_time = $realtime;
       core_out = 1;
     end

@@ -115,7 +115,8 @@ module tdm_tb;
     .tx_strobe      (tx_strobe),
     .frame_sync     (frame_sync),
     .cable_in_data  (cable_in_data),
-    .cable_in_valid (cable_in_valid)
+    .cable_in_valid (cable_in_valid),
+    .test_mode      (test_mode)
   );
 
   // run state
@@ -182,11 +183,18 @@ module tdm_tb;
   int board_drop_sync;
   bit board_offgrid;
   bit board_spray;
+  bit board_ones;
+  int board_tx_pause;
+  int board_tx_frames;
+  int board_tx_hold;
 
   task automatic drive_board();
     bit strobe = 0;
     bit sync = 0;
+    bit tx_pass = 1;
     rx_data = {rnd(), rnd(), rnd()};
+    if (board_ones)
+      rx_data = '1;
     cable_in_data = {rnd(), rnd(), rnd(), rnd(), rnd(), rnd()};
     cable_in_valid = rnd() % 2;
     if (board_on) begin
@@ -205,6 +213,17 @@ module tdm_tb;
           sync = 1;
           board_offgrid = 0;
         end
+
+        // transmit strobe pause
+        if (board_ph == 0 && board_tx_frames > 0) begin
+          board_tx_hold = board_tx_pause;
+          board_tx_frames--;
+        end
+        if (board_tx_hold > 0) begin
+          tx_pass = 0;
+          board_tx_hold--;
+        end
+
         board_ph = (board_ph + 1) % FRAME;
         if (board_ph == 2 && board_skip > 0) begin
           board_ph += board_skip;
@@ -217,7 +236,7 @@ module tdm_tb;
       end
     end
     rx_strobe = strobe;
-    tx_strobe = strobe;
+    tx_strobe = strobe & tx_pass;
     frame_sync = sync;
   endtask
 
@@ -982,6 +1001,31 @@ module tdm_tb;
       run_phase(3, COMMIT_LOST, READ_CONFLICT | DISTANCE_RANGE);
       image[0][e] = saved;
     end
+
+    // distance 0, beyond the ring and at its far end, on every bank
+    for (int bank = 0; bank < banks; bank++) begin
+      int         picked [3];
+      int         found = 0;
+      bit [639:0] kept [3];
+      for (int i = 13; i < entries && found < 3; i++) begin
+        if (reads_bank(0, i, bank)) begin
+          picked[found] = i;
+          kept[found] = image[0][i];
+          found++;
+        end
+      end
+      if (found < 3) begin
+        fail($sformatf("the schedule reads bank %0d in fewer than three entries", bank));
+        continue;
+      end
+      set_bank(0, picked[0], bank, 1, 0);
+      if (MAX_DISTANCE < 63)
+        set_bank(0, picked[1], bank, 1, MAX_DISTANCE + 1 + bank % (63 - MAX_DISTANCE));
+      set_bank(0, picked[2], bank, 1, MAX_DISTANCE);
+      run_phase(3, DISTANCE_RANGE, READ_CONFLICT | COMMIT_LOST);
+      for (int i = 0; i < 3; i++)
+        image[0][picked[i]] = kept[i];
+    end
     run_phase(3, 0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
   endtask
 
@@ -1254,6 +1298,8 @@ module tdm_tb;
   task automatic test_ratios();
     int rx_ratio [PINS];
     int tx_ratio [PINS];
+    int corrections;
+    int pattern [2] = '{21, 10};
     default_layout();
     build_straight(0, 0);
     bring_up(20 + rnd_below(FRAME));
@@ -1296,6 +1342,15 @@ module tdm_tb;
     start_run(0);
     wait_periods(8);
 
+    // tx_strobe held back for 12, then 16 cycles from slot 0 in two frames each, so that slots 0 to 19
+    // of the reading half are sent after the other half has taken the same slots
+    board_tx_pause = 12;
+    board_tx_frames = 2;
+    wait_periods(3);
+    board_tx_pause = 16;
+    board_tx_frames = 2;
+    wait_periods(3);
+
     // corrections step every counter back or on, wrapping at its own ratio
     board_late = 2;
     wait_periods(4);
@@ -1325,6 +1380,36 @@ module tdm_tb;
     wait_periods(6);
     read_reg(TX_RATIO + 4 * 1);
     expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
+
+    // ratios 21 and 10 put bits 0 to 4 of every live ratio at 0 and at 1
+    image[0][3][11*0+10] = 1;
+    foreach (pattern[i]) begin
+      stop_run();
+      for (int p = 0; p < pins; p++) begin
+        write_reg(16'(RX_RATIO + 4 * p), pattern[i]);
+        write_reg(16'(TX_RATIO + 4 * p), pattern[i]);
+      end
+      load_page(0, 0);
+      start_run(0);
+      wait_periods(4);
+    end
+    expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
+
+    // ratios 1 to 3 and a frame_sync three slots late step every transmit counter back from 0, and
+    // all-ones data makes a wrong slot send 0
+    board_ones = 1;
+    stop_run();
+    for (int p = 0; p < pins; p++)
+      write_reg(16'(TX_RATIO + 4 * p), 1 + p % 3);
+    start_run(0);
+    wait_periods(5);
+    corrections = model.corrections;
+    board_late = 6;
+    wait_periods(5);
+    if (model.corrections != corrections + 3)
+      fail("a frame_sync three slots late did not give three corrections");
+    board_ones = 0;
+    expect_sticky(SYNC_SLIP, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
   endtask
 
   task automatic test_pages();
@@ -1511,6 +1596,60 @@ module tdm_tb;
     read_reg(STATUS);
   endtask
 
+  // capture mode, in which core_rst_n reaches the core flops without the synchronizer
+  task automatic test_capture();
+    int first_okay;
+    bit late_error;
+    test_mode = 1;
+    scan_en = 0;
+    bring_up(20 + rnd_below(FRAME));
+    read_reg(ID);
+    write_reg(TX_RATIO + 4 * 14, 3);
+    read_reg(TX_RATIO + 4 * 14);
+    wait_lock();
+    wait_periods(2);
+    read_reg(STATUS);
+
+    // core reset alone while locked, then transfers in every fabric cycle from the release
+    @(negedge core_clk);
+    #1;
+    core_rst_n = 0;
+    wait_fab(3);
+    read_reg(ID, ERROR);
+    write_reg(RX_RATIO + 4 * 14, 5, ERROR);
+    while (board_ph < 4 || board_ph > FRAME - 12 || board_gap != 0)
+      @(negedge core_clk);
+    board_drop_sync = 4;
+    @(negedge core_clk);
+    core_rst_n = 1;
+    bus_q.delete();
+    for (int i = 0; i < 8; i++)
+      bus_q.push_back(make_xfer(0, ID, 0));
+    bus_run();
+    first_okay = -1;
+    late_error = 0;
+    foreach (bus_q[i]) begin
+      if (bus_q[i].resp === 1'b0 && first_okay < 0)
+        first_okay = i;
+      if (bus_q[i].resp === 1'b1 && first_okay >= 0)
+        late_error = 1;
+    end
+    $display("capture: first transfer served is number %0d, accepted %0.1f ns after core_rst_n rose", first_okay,
+             first_okay < 0 ? 0.0 : bus_q[first_okay].accept_time - model.release_time);
+    checks++;
+    if (first_okay < 0 || late_error)
+      fail("transfers after the core reset in capture mode were not served from one point on");
+
+    // state after the reset, then lock again
+    read_reg(TX_RATIO + 4 * 14);
+    read_reg(STATUS);
+    board_drop_sync = 0;
+    wait_lock();
+    wait_periods(2);
+    read_reg(STATUS);
+    expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
+  endtask
+
   task automatic test_random();
     int periods = 30;
     default_layout();
@@ -1572,6 +1711,10 @@ module tdm_tb;
     board_drop_sync = 0;
     board_offgrid = 0;
     board_spray = 0;
+    board_ones = 0;
+    board_tx_pause = 0;
+    board_tx_frames = 0;
+    board_tx_hold = 0;
     for (int p = 0; p < PAGES; p++)
       image_loaded[p] = 0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1594,6 +1737,7 @@ module tdm_tb;
       "pages": test_pages();
       "regs": test_regs();
       "random": test_random();
+      "capture": test_capture();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4 * FRAME);
