@@ -21,9 +21,10 @@ Sizes
 
 ``SLOTS`` is the top-level parameter, the number of slots in a frame. It is
 even and lies between 8 and 36. The block is built with ``SLOTS = 26``, the
-even value whose synthesized size (105,866 logic cells, buffers and ties
-aside) comes nearest the planned 105,000; the trial counts are recorded in
-``runs/``. Every other
+even value whose first synthesized size (105,866 logic cells, buffers and
+ties aside) came nearest the planned 105,000. The per-pair copies of the
+crossbar selects, added later for timing, bring it to 113,162; the counts
+are recorded in ``runs/``. Every other
 size follows from it.
 
 .. list-table::

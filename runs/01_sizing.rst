@@ -45,3 +45,16 @@ about 10,000 cells at 32 slots and is part of these counts.
 
 Not checked in this run: timing beyond the synthesis estimate (6.25 ns met
 with 0.06 ns to spare at 32 slots).
+
+Later count
+-----------
+
+After commit f1edd13 gave each bank pair its own copy of the 336 crossbar
+select bits (a timing fix, run 02), synthesis at 26 slots gives 113,162
+logic cells, 120,073 in all and 25,098 registers (the clean-checkout CI
+build of commit f662acf). At 24 slots the same RTL would come to about
+108,600 logic cells by the per-slot cost above (an estimate, not
+synthesized), which is nearer the plan. SLOTS was kept at 26 because
+the outline and the layout had been built on it; the block stands 8% above
+the planned size, within the sign-off bound of 1.5 times, and choosing
+again is left open.
