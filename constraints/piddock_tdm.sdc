@@ -129,3 +129,12 @@ set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 if {$sdc_mode eq "flow"} {
     set_max_delay 40.0 -from [get_ports {test_mode scan_en}]
 }
+
+# In test mode the reset synchroniser is bypassed and core_rst_n reaches every core flop
+# directly, at the 40 ns test period. Synthesis and layout bound that path by the test period
+# and keep the one core period only into the synchroniser, as the func mode times it.
+if {$sdc_mode eq "flow"} {
+    set_max_delay 40.0 -ignore_clock_latency -from [get_ports core_rst_n]
+    set_max_delay 6.25 -ignore_clock_latency -from [get_ports core_rst_n] \
+        -to [get_cells u_reset_sync.sync_stage*]
+}

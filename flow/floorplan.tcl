@@ -82,9 +82,11 @@ foreach inst [$block getInsts] {
 }
 
 # rows
-# No rows run under a macro. One row along each pin edge stays free of cells, so that the
-# router can reach every SRAM pin on Metal2.
-cut_rows -halo_width_x 0 -halo_width_y 0
+# No rows run under a macro. Rows beside a macro stop two sites short of it, and the row along
+# each pin edge is left out, because a Metal1 rail on the macro's edge touches its Metal1
+# obstruction. That row is kept free of cells as well, so that the router can reach every SRAM
+# pin on Metal2.
+cut_rows -halo_width_x [expr {2 * $site_width}] -halo_width_y [expr {$row_height / 2}]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -194,10 +196,33 @@ foreach macro [$block getInsts] {
 }
 puts "flops at sram pins: $pinned"
 
-# crossbar at the channel mouths
-# Each register of the first crossbar stage picks from one bank pair, so it stands at the east
-# mouth of that pair's channel, with the logic that feeds it from that pair alone. The registers
-# that one bank's output reaches are that pair's.
+# The rest of each channel is kept free of cells for global placement, because every buffer put
+# there adds a wire through the channel's mouth, which the read data, write data and address
+# nets already fill. The blockages are soft, so that clock and repair buffers can still stand
+# next to the pin registers. Hard blockages left more overflow at the mouths (649 gcells
+# against 365), since those buffers then crowded the pin rows.
+set channel_dbu [expr {round($channel_height * $dbu)}]
+set pinned_dbu [expr {$keepout + $pinned_rows * $row_dbu}]
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock] || [$macro getOrient] ne "MX"} {
+        continue
+    }
+    set box [$macro getBBox]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMax] + $pinned_dbu}] \
+        [$box xMax] [expr {[$box yMax] + $channel_dbu - $pinned_dbu}]]
+    $blockage setSoft
+}
+
+# crossbar bands
+# Each bank pair's first crossbar stage (its select copy, the 48 picks and their registers) fills a
+# band east of the pair, as tall as the pair. Each lane's pick takes one stripe of the band, lane 0
+# at the west, so that the pair's 128 data bits run east along the band past every stripe and the
+# select and decode wiring stays inside its stripe. Stripe l of every pair stands at the same x,
+# so lane l's select bits run straight up the column. Cells that several lanes share, such as the
+# data buffers, are left free.
+# The placer keeps other cells out of a region, so a free gap is left west of every second
+# stripe. The data buffers, which repair adds outside any region, stand in these gaps along the
+# bus, and not in the channel or beyond the band's east end.
 proc add_region {name x1 y1 x2 y2 members} {
     global block
     set region [odb::dbRegion_create $block $name]
@@ -209,6 +234,15 @@ proc add_region {name x1 y1 x2 y2 members} {
     return [llength $members]
 }
 
+proc placed_master {inst} {
+    global scan_twins
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [[ord::get_db] findMaster [dict get $scan_twins [$master getName]]]
+    }
+    return $master
+}
+
 set banks {}
 foreach macro [$block getInsts] {
     if {[[$macro getMaster] getName] eq $bank_master} {
@@ -216,77 +250,78 @@ foreach macro [$block getInsts] {
     }
 }
 set pairs [lsort -dictionary $banks]
-set mouth_registers {}
-set mouth_logic {}
-set logic_pairs {}
-set pair 0
-foreach {lower upper} $pairs {
-    set reader [lindex [dict get $readers $lower] 0]
-    set output [get_pins -of_objects [get_cells [$reader getName]] -filter "direction == output"]
-    set registers {}
-    set ends {}
-    foreach cell [get_fanout -from $output -endpoints_only -only_cells] {
-        lappend registers [sta::sta_to_db_inst $cell]
-        lappend ends [get_pins -of_objects $cell -filter "name == D"]
-    }
-    dict set mouth_registers $pair $registers
-    foreach cell [get_fanin -to $ends -only_cells] {
-        set inst [sta::sta_to_db_inst $cell]
-        if {[$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
-            dict lappend mouth_logic $pair $inst
-            dict incr logic_pairs $inst
+set lanes 48
+set select_width 7
+set band_area 0.0
+set widest_sites 0
+for {set pair 0} {$pair < [llength $pairs] / 2} {incr pair} {
+    set prefix "u_crossbar.g_pair\\\[$pair\\\]"
+    set owners {}
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set pick [get_cells "$prefix.pick_q\\\[$lane\\\]*"]
+        if {[llength $pick] != 1} {
+            error "pair $pair lane $lane has [llength $pick] pick registers"
+        }
+        set stripe_cells($pair,$lane) [list [sta::sta_to_db_inst $pick]]
+        for {set bit 0} {$bit < $select_width} {incr bit} {
+            set index [expr {$lane * $select_width + $bit}]
+            set select [get_cells "$prefix.select_q\\\[$index\\\]*"]
+            if {[llength $select] != 1} {
+                error "pair $pair lane $lane has no select register $index"
+            }
+            lappend stripe_cells($pair,$lane) [sta::sta_to_db_inst $select]
+        }
+        foreach cell [get_fanin -to [get_pins -of_objects $pick -filter "name == D"] -only_cells] {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+                dict lappend owners $inst $lane
+            }
         }
     }
-    incr pair
+    dict for {inst owner} $owners {
+        if {[llength $owner] == 1} {
+            lappend stripe_cells($pair,$owner) $inst
+        }
+    }
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        foreach inst $stripe_cells($pair,$lane) {
+            set master [placed_master $inst]
+            set band_area [expr {$band_area + double([$master getWidth]) * [$master getHeight]}]
+            set widest_sites [expr {max($widest_sites, [$master getWidth] / $site_dbu + 1)}]
+        }
+    }
 }
 
-set mouth [expr {round($mouth_width * $dbu)}]
+set lower_box [[$block findInst [lindex $pairs 0]] getBBox]
+set upper_box [[$block findInst [lindex $pairs end]] getBBox]
+set column_bottom_y [$lower_box yMin]
+set column_top_y [$upper_box yMax]
+set column_right_x [$upper_box xMax]
+set band_height [expr {double($column_top_y - $column_bottom_y) / ([llength $pairs] / 2)}]
+set stripe_sites [expr {int(ceil($band_area / ([llength $pairs] / 2) / $lanes \
+    / $band_height / $band_density / $site_dbu))}]
+set stripe_sites [expr {max($stripe_sites, $widest_sites)}]
+set stripe [expr {$stripe_sites * $site_dbu}]
+set gap [expr {$gap_sites * $site_dbu}]
+set band_x1 [expr {$core_margin_x * $dbu + ceil(($column_right_x - $core_margin_x * $dbu) \
+    / double($site_dbu)) * $site_dbu}]
+set band_x1 [expr {round($band_x1)}]
+puts [format "crossbar bands: %d um2 of cells a pair, stripes %.2f um wide, bands end at %.2f um" \
+    [expr {round($band_area / [llength $pairs] * 2 / $dbu / $dbu)}] [expr {$stripe / double($dbu)}] \
+    [expr {($band_x1 + $lanes * $stripe + $lanes / 2 * $gap) / double($dbu)}]]
 set pair 0
 foreach {lower upper} $pairs {
-    set members [dict get $mouth_registers $pair]
-    foreach inst [dict get $mouth_logic $pair] {
-        if {[dict get $logic_pairs $inst] == 1} {
-            lappend members $inst
-        }
+    set y1 [[[$block findInst $lower] getBBox] yMin]
+    set y2 [[[$block findInst $upper] getBBox] yMax]
+    set count 0
+    for {set lane 0} {$lane < $lanes} {incr lane} {
+        set x1 [expr {$band_x1 + $lane * $stripe + ($lane / 2 + 1) * $gap}]
+        incr count [add_region "x1_${pair}_$lane" $x1 $y1 [expr {$x1 + $stripe}] $y2 \
+            $stripe_cells($pair,$lane)]
     }
-    set lower_box [[$block findInst $lower] getBBox]
-    set upper_box [[$block findInst $upper] getBBox]
-    set count [add_region "mouth_$pair" [$lower_box xMax] [$lower_box yMin] \
-        [expr {[$lower_box xMax] + $mouth}] [$upper_box yMax] $members]
-    puts "mouth of $lower and $upper: $count cells"
-    if {$pair == 0} {
-        set column_bottom_y [$lower_box yMin]
-    }
-    set column_top_y [$upper_box yMax]
-    set column_right_x [$upper_box xMax]
+    puts "band of $lower and $upper: $count cells"
     incr pair
 }
-
-# The select registers of the first crossbar stage stand in a strip beside the mouths, because
-# every select bit reaches the same lane in all six pairs. They are the registers outside the
-# banks that feed the first pair's crossbar registers.
-set ends {}
-foreach inst [dict get $mouth_registers 0] {
-    lappend ends [get_pins -of_objects [get_cells [$inst getName]] -filter "name == D"]
-}
-set wrappers [lmap bank $banks {string range $bank 0 [string last . $bank]}]
-set selects {}
-foreach cell [get_fanin -to $ends -startpoints_only -only_cells] {
-    set inst [sta::sta_to_db_inst $cell]
-    set in_bank 0
-    foreach wrapper $wrappers {
-        if {[string first $wrapper [$inst getName]] == 0} {
-            set in_bank 1
-        }
-    }
-    if {!$in_bank && [$inst getRegion] eq "NULL"} {
-        lappend selects $inst
-    }
-}
-set strip_x1 [expr {$column_right_x + $mouth}]
-set strip_x2 [expr {$strip_x1 + round($select_strip_width * $dbu)}]
-set count [add_region select_strip $strip_x1 $column_bottom_y $strip_x2 $column_top_y $selects]
-puts "select strip: $count registers"
 
 # The commit word register feeds the data pins of all twelve banks and takes its word from the
 # whole receive band, so it stands at the foot of the bank column, between the column's west edge
@@ -298,9 +333,9 @@ set count [add_region commit_foot $column_right_x $commit_y1 $commit_x2 $commit_
     [dict keys $shared_registers]]
 puts "commit registers: $count"
 
-# The reset synchroniser stands at the centre of the core, as the root of the reset tree, so
-# that the synchronised reset reaches every flop within one core period. The raw input has the
-# same period from its pin.
+# The reset synchroniser stands at the middle of the core's height just east of the crossbar
+# bands, near the centre, as the root of the reset tree, so that the synchronised reset reaches
+# every flop within one core period. The raw input has the same period from its pin.
 set reset_port [$block findBTerm core_rst_n]
 set synchroniser {}
 foreach iterm [[$reset_port getNet] getITerms] {
@@ -309,6 +344,7 @@ foreach iterm [[$reset_port getNet] getITerms] {
     }
 }
 set centre_x [expr {round(($core_margin_x + $core_right) / 2.0 * $dbu)}]
+set centre_x [expr {max($centre_x, $band_x1 + $lanes * $stripe + $lanes / 2 * $gap + round($reset_reach * $dbu))}]
 set centre_y [expr {round(($core_margin_y + $core_top) / 2.0 * $dbu)}]
 set reach [expr {round($reset_reach * $dbu)}]
 set count [add_region reset_synchroniser [expr {$centre_x - $reach}] [expr {$centre_y - $reach}] \
@@ -333,6 +369,28 @@ set cable_y2 [expr {round(($core_margin_y + $cable_pins_top) * $dbu)}]
 set count [add_region cable_stage_two $cable_x1 $cable_y1 $cable_x2 $cable_y2 $stage_two]
 if {$count != 193} {
     error "found $count flops of the second cable stage"
+}
+
+# The first cable stage stands in a strip across the corridor at two fifths of the width. The
+# 3.4 ns input budget leaves about 2.3 ns for the wire from the west pins, and the stage-to-stage
+# path has a whole cycle for the rest of the width. Left free, some of its flops went far east
+# and missed the input budget.
+set stage_one {}
+foreach bterm [$block getBTerms] {
+    if {[string match {cable_in_*} [$bterm getName]]} {
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D" && [is_flop [$iterm getInst]]} {
+                lappend stage_one [$iterm getInst]
+            }
+        }
+    }
+}
+set stage_one_x [expr {$core_margin_x + $cable_stage_one_share * ($core_right - $core_margin_x)}]
+set cable_x1 [expr {round(($stage_one_x - $cable_stage_width / 2) * $dbu)}]
+set cable_x2 [expr {round(($stage_one_x + $cable_stage_width / 2) * $dbu)}]
+set count [add_region cable_stage_one $cable_x1 $cable_y1 $cable_x2 $cable_y2 $stage_one]
+if {$count != 193} {
+    error "found $count flops of the first cable stage"
 }
 
 # pins

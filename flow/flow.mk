@@ -55,7 +55,8 @@ $(FLOW_BUILD)/6_place.odb $(FLOW_BUILD)/6_place.def &: $(FLOW_BUILD)/stamps/plac
 	$(call run_stage,place)
 
 # reports and picture
-$(FLOW_BUILD)/stamps/report_place: flow/report_place.tcl $(SETTINGS) $(FLOW_BUILD)/6_place.odb \
+$(FLOW_BUILD)/stamps/report_place: flow/report_place.tcl flow/path_classes.tcl $(SETTINGS) \
+    $(FLOW_BUILD)/6_place.odb \
     constraints/func.sdc constraints/piddock_tdm.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/reports/place_timing.txt: $(FLOW_BUILD)/stamps/report_place
@@ -78,3 +79,72 @@ check-floorplan: $(FLOW_BUILD)/6_place.def
 	    > $(FLOW_BUILD)/logs/check_floorplan.log 2>&1 \
 	    || { grep -v "^\\[INFO" $(FLOW_BUILD)/logs/check_floorplan.log | tail -20; exit 1; }
 	@tail -1 $(FLOW_BUILD)/logs/check_floorplan.log
+
+# clock tree, routing and final views
+$(FLOW_BUILD)/stamps/cts: flow/cts.tcl $(SETTINGS) $(FLOW_BUILD)/6_place.odb \
+    constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
+	$(stamp)
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/stamps/cts
+	$(call run_stage,cts)
+
+.PHONY: cts
+cts: $(FLOW_BUILD)/7_cts.odb
+
+$(FLOW_BUILD)/stamps/global_route: flow/global_route.tcl $(SETTINGS) $(FLOW_BUILD)/7_cts.odb \
+    constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
+	$(stamp)
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/stamps/global_route
+	$(call run_stage,global_route)
+
+.PHONY: global-route
+global-route: $(FLOW_BUILD)/8_global_route.odb
+
+$(FLOW_BUILD)/stamps/detail_route: flow/detail_route.tcl $(SETTINGS) $(FLOW_BUILD)/8_global_route.odb \
+    constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
+	$(stamp)
+$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/stamps/detail_route
+	$(call run_stage,detail_route)
+
+$(FLOW_BUILD)/stamps/final: flow/final.tcl flow/path_classes.tcl $(SETTINGS) $(FLOW_BUILD)/9_route.odb \
+    constraints/func.sdc constraints/piddock_tdm.sdc FORCE
+	$(stamp)
+$(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/$(DESIGN).v &: $(FLOW_BUILD)/stamps/final
+	$(call run_stage,final)
+
+# The layer file names its LEFs relative to the DEF's real folder, so the DEF is read from there.
+# The SRAM views leave four bit-kit cells without layout, which the merge accepts by name.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+FINAL_DIR = $(realpath $(FLOW_BUILD))/final
+$(FLOW_BUILD)/final/$(DESIGN).gds: $(FLOW_BUILD)/final/$(DESIGN).def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(FINAL_DIR)/klayout.lyt --reference-dir $(FINAL_DIR) \
+	    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef \
+	    $(PLATFORM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+	    --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)' \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(FINAL_DIR)/$(DESIGN).def \
+	    -rd in_files="$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	        $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds \
+	        $(PLATFORM_DIR)/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds" \
+	    -rd seal_file="" -rd out_file=$(FINAL_DIR)/$(DESIGN).gds \
+	    -rd tech_file=$(FINAL_DIR)/klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/gds.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/gds.log; exit 1; }
+
+$(FLOW_BUILD)/final/$(DESIGN).png: flow/picture_final.tcl $(FLOW_BUILD)/final/$(DESIGN).def
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/picture_final.tcl \
+	    > $(FLOW_BUILD)/logs/picture_final.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
+
+signoff/piddock_tdm.power.toml: flow/power_sources.tcl $(FLOW_BUILD)/final/$(DESIGN).def
+	$(OPENROAD) -no_splash -exit flow/power_sources.tcl > $(FLOW_BUILD)/logs/power_sources.log 2>&1 \
+	    || { tail -20 $(FLOW_BUILD)/logs/power_sources.log; exit 1; }
+	@grep feed $(FLOW_BUILD)/logs/power_sources.log
+
+.PHONY: route final gds picture-final power-sources
+route: $(FLOW_BUILD)/9_route.odb
+final: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/$(DESIGN).gds
+gds: $(FLOW_BUILD)/final/$(DESIGN).gds
+picture-final: $(FLOW_BUILD)/final/$(DESIGN).png
+power-sources: signoff/piddock_tdm.power.toml

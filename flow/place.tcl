@@ -13,6 +13,16 @@ if {[info exists ::env(FLOW_HOOK)]} {
     source $::env(FLOW_HOOK)
 }
 
+# The crossbar stripes have served once the cells are spread. Repair buffers may then stand
+# anywhere in the bands, because a buffer tree that crosses a band, such as the reset's, would
+# otherwise be squeezed into the gaps between the stripes.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    if {[string match x1_* [$region getName]]} {
+        odb::dbRegion_destroy $region
+    }
+}
+
 # repair
 buffer_ports
 estimate_parasitics -placement
