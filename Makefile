@@ -10,7 +10,7 @@ include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/piddock_tdm.toml
 
-.PHONY: help lint bench bench-sim early signoff ci check-grid-em
+.PHONY: help lint bench bench-sim early signoff ci check-grid-em check-route
 
 help:
 	@echo "targets: lint bench bench-sim synth floorplan place report-place picture"
@@ -49,6 +49,13 @@ check-grid-em:
 	    $(foreach lef,sg13g2_stdcell RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,\
 	    --cells-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/$(lef).lef) \
 	    --def $(FLOW_BUILD)/final/$(DESIGN).def $(wildcard $(SIGNOFF_RUN)/ir/*.current.csv)
+
+# legal macros, connected supplies, routed nets, and router violations and slack that
+# signoff/pending does not list
+check-route: $(FLOW_BUILD)/final/$(DESIGN).def
+	ROUTE_DEF=$< ROUTE_DRC=$(FLOW_BUILD)/reports/route_check.rpt \
+	    ROUTE_TIMING=$(FLOW_BUILD)/reports/final_timing.txt PENDING=signoff/pending \
+	    openroad -threads 4 -no_splash -exit scripts/check_route.tcl
 
 # what every landing runs (the README's test command)
 ci:

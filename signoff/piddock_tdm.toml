@@ -1,17 +1,23 @@
-include = "signoff/piddock_tdm.limits.toml"
+include = ["signoff/piddock_tdm.limits.toml", "signoff/piddock_tdm.power.toml"]
 design = "design.json"
 patience = 4
 
 [vars]
 layout = "build/flow/final/piddock_tdm"
+synth = "build/flow/synth/piddock_tdm"
 
 [files]
-synth = "build/flow/synth/piddock_tdm.v"
+synth = "$synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
 # The flow platform's SRAM Liberty copies give A_DOUT a max_capacitance of 6.4e-14 pF (a units
 # slip); the kit's own views say 0.064 pF, so those are named here.
+# The extra rules are left out as at a release of over 10,000 cells: on this 7.2 mm2 core they
+# take over an hour, against about 20 minutes for the main rules.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib" }
