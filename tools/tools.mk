@@ -59,3 +59,39 @@ $(EQUIV_DIR)/synth.pass: $(SYNTH_NETLIST)
 
 .PHONY: equiv-synth
 equiv-synth: $(EQUIV_DIR)/synth.pass
+
+# The routed netlist carries scan: scan_en and test_mode are held at 0, and the scan outputs
+# leave the reference and a copy of the netlist, where they become plain wires.
+EQUIV_FINAL_DIR := $(shell mkdir -p build && cd build && pwd -P)/flow/equiv_final
+FINAL_NETLIST := build/flow/final/$(DESIGN).v
+
+$(EQUIV_FINAL_DIR)/final.pass: $(FINAL_NETLIST) $(RTL_FILES)
+	rm -rf $(EQUIV_FINAL_DIR) && mkdir -p $(EQUIV_FINAL_DIR)/in
+	$(SYNTH) ref --top $(DESIGN) $(addprefix --lib ,$(CELL_LIB) $(SRAM_LIBS)) --remove-port scan_out \
+	    --findings $(EQUIV_FINAL_DIR)/in/findings.txt -o $(EQUIV_FINAL_DIR)/in/reference.v \
+	    $(abspath $(RTL_FILES))
+	sed -e '/^module $(DESIGN) (/,/);/{/^ *scan_out,$$/d;s/^ *scan_out);/);/}' \
+	    -e 's/^ *output \[47:0\] scan_out;/  wire [47:0] scan_out;/' \
+	    $(FINAL_NETLIST) > $(EQUIV_FINAL_DIR)/in/netlist.v
+	grep -q 'wire \[47:0\] scan_out;' $(EQUIV_FINAL_DIR)/in/netlist.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/reference.v', 'in/reference.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/reference.v.boxes']" \
+	    "verilog_design1_top: '$(DESIGN)'" \
+	    "verilog_design2_top: '$(DESIGN)'" \
+	    "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(CELL_LIB) $(SRAM_LIBS),'$(lib)')))]" \
+	    "mode: settled" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: [core_clk, fab_clk]" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" > $(EQUIV_FINAL_DIR)/job.yaml
+	cd $(EQUIV_FINAL_DIR) && $(EQUIV) --config job.yaml > equiv.log 2>&1 \
+	    || { tail -20 equiv.log; exit 1; }
+	touch $@
+
+.PHONY: equiv-final
+equiv-final: $(EQUIV_FINAL_DIR)/final.pass
