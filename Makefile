@@ -15,7 +15,8 @@ SIGNOFF_CONFIG := signoff/piddock_tdm.toml
 help:
 	@echo "targets: lint bench bench-sim synth floorplan place report-place picture"
 	@echo "         check-floorplan check-scan check-four-state check-utilization check-clocks"
-	@echo "         check-grid-em equiv-synth early ci signoff"
+	@echo "         cts global-route route final gds picture-final power-sources"
+	@echo "         check-route check-grid-em equiv-synth equiv-final early ci signoff"
 
 # rtl lint at the built size and at both ends of the SLOTS range
 lint:
@@ -39,9 +40,12 @@ bench-sim:
 early: $(FLOW_BUILD)/6_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out build/signoff-early
 
-# one whole sign-off run
-signoff: $(FLOW_BUILD)/6_place.def
+# everything to GDS, one whole sign-off run and the project's own checks
+signoff:
+	$(MAKE) gds power-sources
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full
+	$(MAKE) check-floorplan check-route check-scan check-four-state check-utilization
+	$(MAKE) check-clocks check-grid-em equiv-final
 
 # current density of every grid wire and via, from sign-off's power-grid currents
 check-grid-em:
@@ -64,3 +68,6 @@ ci:
 	$(MAKE) check-floorplan check-scan check-four-state check-utilization
 	$(MAKE) early
 	$(MAKE) equiv-synth
+	$(MAKE) route final
+	$(MAKE) check-route
+	$(MAKE) equiv-final
