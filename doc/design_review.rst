@@ -175,3 +175,12 @@ Second review
      - Schedule and capture contents are undefined after a core reset;
        page ready bits clear, and a page is refused until set ready again.
      - ``test=core_reset``
+
+Changes since the reviews
+-------------------------
+
+Two later changes touch the structure without changing any function: each
+bank pair keeps its own copy of the crossbar's lane selects, loaded a cycle
+earlier, and the first crossbar stage stands in wide bands east of the
+pairs. Both came from placement runs (the run records 02 and 03). Neither
+has had an independent review yet.

@@ -409,8 +409,9 @@ freeze and stand in the flow's floorplan settings and in the README.
 
 The capture banks form a column on the west side and the schedule SRAMs a
 column on the east side. Each column stacks pairs, an R0 macro above an MX
-one, so that both face a shared channel of 60 to 80 um holding their output
-and address registers. The bank channels open east into the X1 strip, and
+one, so that both face a shared channel of 79.38 um (21 rows) holding their
+output and address registers, whose free middle rows carry soft placement
+blockages. The bank channels open east into the X1 strip, and
 the schedule channels open west into the centre. The transmit band lies
 along the north edge and the receive band along the south edge, with the
 cable corridor above the receive band and below both columns. The sequencer,
@@ -420,9 +421,17 @@ traffic runs through the centre: 64 commit bits up from the receive band, 96
 lane and valid bits up to the transmit band, and the ratio and broadcast
 nets.
 
+Each bank pair's first crossbar stage (its copy of the lane selects, the
+128:1 picks and the 48 X1 registers, about 0.1 mm2 with scan flops) fills a
+band east of its pair, as tall as the pair, with one stripe for each lane
+at the same place in every band and a free gap beside every second stripe
+for the buffers of the capture bits. The bands hold the stage at a routable
+density; a tight group at each channel mouth overflowed a fifth of the die
+at global route.
+
 The cable corridor keeps the cable bus off the crossbar's horizontal tracks.
-The first cable stage sits near mid-width, where the 3.4 ns input budget
-leaves room for the wire from the west pins, and the second at the east edge,
+The first cable stage sits in a strip at 0.4 of the width, where the 3.4 ns
+input budget leaves room for the wire from the west pins, and the second at the east edge,
 because the 3.1 ns output budget leaves under 3 ns for clock, flop and wire.
 The alignment loop sits near the centre of the 192 counters.
 
@@ -434,7 +443,10 @@ sinks. The cells allow a fanout of 8, and the spare sink lets an ECO flop
 join a leaf. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper
 ``tdm_clock_gate``, with the test enable on ``scan_en``. The fabric clock has
 its own small tree in the AHB corner. The targets are 150 ps of register
-skew and 1.6 ns of insertion delay at the slow corner.
+skew and 1.6 ns of insertion delay at the slow corner. An SRAM's clock pin
+hangs one buffer above its leaf where that buffer has a spare load and
+stands within 150 um, so that the SRAM is clocked before the registers
+around it.
 
 The grid has Metal1 rails, vertical TopMetal1 straps joined to every rail
 they cross by stacked vias, and horizontal Metal5 straps over the macro
