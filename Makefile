@@ -10,7 +10,7 @@ include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/piddock_tdm.toml
 
-.PHONY: help lint bench bench-sim early signoff ci check-grid-em check-route
+.PHONY: help lint bench bench-sim early signoff ci check-grid-em check-route check-leaves
 
 help:
 	@echo "targets: lint bench bench-sim synth floorplan place report-place picture"
@@ -45,7 +45,7 @@ signoff:
 	$(MAKE) gds power-sources
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full
 	$(MAKE) check-floorplan check-route check-scan check-four-state check-utilization
-	$(MAKE) check-clocks check-grid-em equiv-final
+	$(MAKE) check-clocks check-grid-em check-leaves equiv-final
 
 # current density of every grid wire and via, from sign-off's power-grid currents
 check-grid-em:
@@ -60,6 +60,10 @@ check-route: $(FLOW_BUILD)/final/$(DESIGN).def
 	ROUTE_DEF=$< ROUTE_DRC=$(FLOW_BUILD)/reports/route_check.rpt \
 	    ROUTE_TIMING=$(FLOW_BUILD)/reports/final_timing.txt PENDING=signoff/pending \
 	    openroad -threads 4 -no_splash -exit scripts/check_route.tcl
+
+# a spare load on the clock leaves of the registers that the planned changes touch
+check-leaves: $(FLOW_BUILD)/final/$(DESIGN).def
+	LEAF_DEF=$< openroad -threads 4 -no_splash -exit scripts/leaf_spares.tcl
 
 # what every landing runs (the README's test command)
 ci:

@@ -96,3 +96,15 @@ The alignment broadcast keeps 1.142 ns, just under its 1.2 ns reserve.
 Not checked in this run: the seed spread of the bands; shift and capture
 modes after routing (clean at global route); IR drop, current density, DRC
 and LVS, which the whole sign-off run judges.
+
+Design-in for the planned changes
+---------------------------------
+
+``scripts/leaf_spares.tcl`` on the routed DEF counts the loads on the clock
+leaves of the alignment loop and of both lane registers: every leaf drives
+at most 7 registers, so each keeps one spare load under the fanout limit of
+8 (9 leaves for the loop, 32 to 36 for each lane register group). On the
+placed DEF, before the tree, it fails as it should. The load mux before the
+first lane register passes the lane bit and its valid unchanged, and every
+transmit slot stores its valid bit, so the second change touches only the
+output registers' enable.
