@@ -301,6 +301,20 @@ module tdm_tb;
   } xfer_t;
 
   xfer_t bus_q [$];
+
+  // the first transfer of the queue answered OKAY, and whether an ERROR came after it
+  function automatic int first_served(output bit late_error);
+    int first = -1;
+    late_error = 0;
+    foreach (bus_q[i]) begin
+      if (bus_q[i].resp === 1'b0 && first < 0)
+        first = i;
+      if (bus_q[i].resp === 1'b1 && first >= 0)
+        late_error = 1;
+    end
+    return first;
+  endfunction
+
   bit    bus_active;
   int    bus_accepted;
 
@@ -1083,14 +1097,7 @@ module tdm_tb;
     for (int i = 0; i < 16; i++)
       bus_q.push_back(make_xfer(1, 16'(RX_RATIO + 4 * i), 2 + i));
     bus_run();
-    first_okay = -1;
-    late_error = 0;
-    foreach (bus_q[i]) begin
-      if (bus_q[i].resp === 1'b0 && first_okay < 0)
-        first_okay = i;
-      if (bus_q[i].resp === 1'b1 && first_okay >= 0)
-        late_error = 1;
-    end
+    first_okay = first_served(late_error);
     $display("core reset: first transfer served is number %0d, accepted %0.1f ns after the core left reset", first_okay,
              first_okay < 0 ? 0.0 : bus_q[first_okay].accept_time - model.out_time);
     checks++;
@@ -1626,14 +1633,7 @@ module tdm_tb;
     for (int i = 0; i < 8; i++)
       bus_q.push_back(make_xfer(0, ID, 0));
     bus_run();
-    first_okay = -1;
-    late_error = 0;
-    foreach (bus_q[i]) begin
-      if (bus_q[i].resp === 1'b0 && first_okay < 0)
-        first_okay = i;
-      if (bus_q[i].resp === 1'b1 && first_okay >= 0)
-        late_error = 1;
-    end
+    first_okay = first_served(late_error);
     $display("capture: first transfer served is number %0d, accepted %0.1f ns after core_rst_n rose", first_okay,
              first_okay < 0 ? 0.0 : bus_q[first_okay].accept_time - model.release_time);
     checks++;
