@@ -7,7 +7,8 @@ foreach lib $slow_libs {
 foreach lib $fast_libs {
     read_liberty -corner fast $lib
 }
-read_db $build/9_route.odb
+# the routed database, or its timing repair against sign-off's parasitics once that exists
+read_db $::env(ROUTED_DB)
 
 # views
 # The DEF is written before extraction, which drops the router's patches.

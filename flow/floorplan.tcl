@@ -31,8 +31,9 @@ make_tracks TopMetal2
 
 # macro columns
 # All SRAM pins lie on the lower edge in R0. Each pair puts an MX macro under an R0 macro, so
-# both face the channel between them, and the pairs stand back to back. Every macro edge that
-# faces a channel lies on a row boundary, so the channels hold whole rows.
+# both face the channel between them, and the pairs stand back to back with a gap, because
+# the SRAMs' buried n-layers must stay 3.2 um apart (rule NBL.c). Every macro edge that faces
+# a channel lies on a row boundary, so the channels hold whole rows.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set channel_height [expr {$channel_rows * $row_height}]
@@ -42,7 +43,7 @@ proc snap_up {value} {
 }
 
 proc place_column {master x} {
-    global block column_bottom channel_height core_margin_y
+    global block column_bottom channel_height core_margin_y pair_gap
     set macros {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] eq $master} {
@@ -58,7 +59,7 @@ proc place_column {master x} {
         set upper_y [expr {$lower_y + $height + $channel_height}]
         place_macro -macro_name $lower -location [list $x $lower_y] -orientation MX -exact
         place_macro -macro_name $upper -location [list $x $upper_y] -orientation R0 -exact
-        set bottom [expr {$upper_y + $height}]
+        set bottom [expr {$upper_y + $height + $pair_gap}]
     }
     return [list [llength $macros] $bottom]
 }
@@ -82,11 +83,12 @@ foreach inst [$block getInsts] {
 }
 
 # rows
-# No rows run under a macro. Rows beside a macro stop two sites short of it, and the row along
-# each pin edge is left out, because a Metal1 rail on the macro's edge touches its Metal1
-# obstruction. That row is kept free of cells as well, so that the router can reach every SRAM
-# pin on Metal2.
-cut_rows -halo_width_x [expr {2 * $site_width}] -halo_width_y [expr {$row_height / 2}]
+# No rows run under a macro. Rows stop a halo short of a macro's sides and ends, because a
+# cell's n-well must stay 1.8 um from the SRAM's (rule NW.b1) and 2.2 um from its buried
+# n-layer (NBL.d), and a Metal1 rail on the macro's edge would touch its Metal1 obstruction.
+# The row along each pin edge is left out as well, so that the router can reach every SRAM pin
+# on Metal2.
+cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue

@@ -105,7 +105,10 @@ $(FLOW_BUILD)/stamps/detail_route: flow/detail_route.tcl $(SETTINGS) $(FLOW_BUIL
 $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/stamps/detail_route
 	$(call run_stage,detail_route)
 
-$(FLOW_BUILD)/stamps/final: flow/final.tcl flow/path_classes.tcl $(SETTINGS) $(FLOW_BUILD)/9_route.odb \
+ROUTED_DB := $(firstword $(wildcard $(FLOW_BUILD)/10_eco.odb) $(FLOW_BUILD)/9_route.odb)
+export ROUTED_DB
+
+$(FLOW_BUILD)/stamps/final: flow/final.tcl flow/path_classes.tcl $(SETTINGS) $(ROUTED_DB) \
     constraints/func.sdc constraints/piddock_tdm.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/$(DESIGN).v &: $(FLOW_BUILD)/stamps/final
@@ -148,3 +151,26 @@ final: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/$(DESIGN).gds
 gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 picture-final: $(FLOW_BUILD)/final/$(DESIGN).png
 power-sources: signoff/piddock_tdm.power.toml
+
+# timing repair on the routed database against sign-off's parasitics
+# The stage keeps its own copy of the parasitics, because each sign-off run empties its folder.
+SIGNOFF_PARASITICS ?= build/signoff-full/parasitics
+ECO_PARASITICS := $(FLOW_BUILD)/eco_parasitics
+
+.PHONY: eco-parasitics
+eco-parasitics:
+	@mkdir -p $(ECO_PARASITICS)
+	cp $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
+	    $(ECO_PARASITICS)/
+
+$(FLOW_BUILD)/stamps/eco_timing: flow/eco_timing.tcl $(SETTINGS) $(FLOW_BUILD)/9_route.odb \
+    $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef \
+    constraints/piddock_tdm.sdc FORCE
+	$(stamp)
+$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/stamps/eco_timing
+	@mkdir -p $(FLOW_BUILD)/logs
+	ECO_PARASITICS=$(ECO_PARASITICS) $(PNR) -log $(FLOW_BUILD)/logs/eco_timing.log \
+	    flow/eco_timing.tcl > /dev/null || { tail -20 $(FLOW_BUILD)/logs/eco_timing.log; exit 1; }
+
+.PHONY: eco-timing
+eco-timing: $(FLOW_BUILD)/10_eco.odb

@@ -40,6 +40,9 @@ set bank_column_x 20.16
 set schedule_column_gap 150.24
 set column_bottom 400.0
 set channel_rows 21
+set pair_gap 4.0
+set macro_halo_x 3.84
+set macro_halo_y 3.78
 set pin_keepout_rows 1
 set pinned_rows 3
 set cable_stage_width 80.0
