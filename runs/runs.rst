@@ -40,7 +40,26 @@ Runs
      - 341 gcells
      - 0
      - 2,811,398
+   * - 04
+     - 4d45481
+     - whole sign-off
+     - -0.271
+     - -2.095
+     - +0.012
+     - 341 gcells
+     - 0
+     - 2,811,398
+   * - 04a
+     - 4e9bd5b
+     - detailed route, timing repair
+     - +0.052
+     - 0
+     - +0.004 (fast)
+     - 542 gcells
+     - 0
+     - 2,810,157
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
-extracted parasitics for run 03. Hold for run 03 is the fast corner with
+extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
+slow corner) for runs 04 and 04a. Hold for run 03 is the fast corner with
 extracted parasitics. Run 01's slack is the synthesis estimate at 32 slots.
