@@ -405,7 +405,19 @@ Floorplan
 The core is a rectangle of about 1.3:1, sized so that standard cells (with
 scan flops) and macros fill 55% of it at the start of placement. The die and
 core sizes, and the utilization at the start of placement, are fixed at RTL
-freeze and stand in the flow's floorplan settings and in the README.
+freeze and stand in the flow's floorplan settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - outline
+     - size
+   * - die
+     - 3086.40 x 2377.62 um
+   * - core
+     - 3066.24 x 2354.94 um (6388 sites by 623 rows, 1.30:1)
+   * - utilization at the start of placement
+     - 55.01% (2.45 mm2 of cells with scan flops, 1.54 mm2 of macros)
 
 The capture banks form a column on the west side and the schedule SRAMs a
 column on the east side. Each column stacks pairs, an R0 macro above an MX
