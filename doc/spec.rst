@@ -12,9 +12,9 @@ runs at 160 MHz on ``core_clk``. An AHB-Lite slave on ``fab_clk`` loads the
 schedules and the per-pin ratios.
 
 The ports, the register map and the outcome of every request that can meet
-another on one resource are in the interface specification
-(``doc/interface.rst``). This document gives the structure, the timing of
-each event and the physical plan.
+another on one resource are in the Piddock-TDM interface document. This
+document gives the structure, the timing of each event and the physical
+plan.
 
 Sizes
 -----
