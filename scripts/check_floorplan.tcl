@@ -124,8 +124,10 @@ foreach master [list $bank_master $schedule_master] side {west east} {
         }
         if {$previous_top ne ""} {
             set gap [um [expr {[[$lower getBBox] yMin] - $previous_top}]]
-            if {$gap < 0 || $gap > $row_height} {
-                miss [format "pairs below %s stand %.2f um apart, not back to back" [plain [$lower getName]] $gap]
+            # buried n-layers of two SRAMs stay 3.2 um apart (rule NBL.c)
+            if {$gap < 3.2 || $gap > $pair_gap + $row_height} {
+                miss [format "pairs below %s stand %.2f um apart, not 3.2 to %.2f" [plain [$lower getName]] \
+                    $gap [expr {$pair_gap + $row_height}]]
             }
         }
         set previous_top [[$upper getBBox] yMax]
@@ -308,7 +310,7 @@ foreach net [$block getNets] {
 
 # scan chains
 # Each chain is traced from its scan_out port back through Q and SCD to a scan_in port of the
-# same index, through buffers that repair may have added.
+# same index, through buffers, inverters and hold delay cells that repair may have added.
 proc driver_of {net} {
     set inverted 0
     while {1} {
@@ -323,7 +325,7 @@ proc driver_of {net} {
         }
         set inst [$iterm getInst]
         set cell [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv)_} $cell -> kind]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $cell -> kind]} {
             set inverted [expr {$inverted ^ ($kind eq "inv")}]
             set net [[$inst findITerm A] getNet]
             continue
