@@ -76,3 +76,17 @@ Own checks on the run-03 layout: the grid's current density passed
 (``scripts/grid_em.py``: worst Metal1 segment at 23% of its DC limit, vias
 at 2.4%); the clock report missed both plan targets (413 ps of skew against
 150 ps, 2.70 ns of insertion against 1.6 ns).
+
+Clean checkout
+--------------
+
+The landing test ran from a fresh clone with an empty HOME and an empty
+build folder. Sign-off's lock, design, bench, coverage and mutant checks
+passed. The floorplan check then failed on two rules that the new flow no
+longer matched: it asked for SRAM pairs back to back, and it did not trace
+chain 22, which ends through two inverters and a hold delay cell. With the
+check corrected (commit 9cda986), the remaining steps passed
+on the same build: floorplan and scan targets, the scan shift simulation
+(48 chains, 25,098 flops, 549 shifts), the four-state simulation, the
+utilization, the early sign-off, both equivalence checks, and the route
+check (0 router violations, setup +0.050 ns slow, hold +0.044 ns fast).
