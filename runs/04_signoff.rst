@@ -90,3 +90,17 @@ on the same build: floorplan and scan targets, the scan shift simulation
 (48 chains, 25,098 flops, 549 shifts), the four-state simulation, the
 utilization, the early sign-off, both equivalence checks, and the route
 check (0 router violations, setup +0.050 ns slow, hold +0.044 ns fast).
+
+Second whole sign-off, partial
+------------------------------
+
+A second whole run on the repaired layout (commit 4e9bd5b's flow with the
+timing repair stage, on a separate checkout) had reached these results at
+the time of this record: slack passed in every mode and corner (the only
+slack item was the now stale pending row for setup, which was removed);
+electrical failed on 11 RESET_B pins of sequencer delay-line flops that
+have no reset, 2.742 ns of slew against 2.507 ns at the slow corner, on one
+buffered constant-high net; lock, design, size, bench, coverage, structure,
+placement, equiv, rtl, mutants, antenna, gatesim, crossings, grid, power,
+parasitics and corners passed. Its DRC, LVS, IR and routing results were
+not in when this record was written.
