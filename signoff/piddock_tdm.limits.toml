@@ -1,11 +1,11 @@
-# Piddock-TDM sign-off limits, from the requirements' targets.
-# The outline joins these as a goal on die_area_um2 at RTL freeze.
+# Piddock-TDM sign-off limits, from the specification's targets
 
 kind = "block"
 kit = "ihp-sg13g2"
 
-# planned size is about 105,000 standard cells; this is a ceiling of twice that
-cells = 210000
+# The planned size is about 105,000 standard cells. Sign-off allows 1.5 times this
+# setting, so the ceiling stands at 210,000 synthesized cells, twice the plan.
+cells = 140000
 
 [limits]
 ir_drop_pct = 2
@@ -113,3 +113,9 @@ min = 48.0
 [[goal]]
 figure = "bench_tx_bits_per_cycle"
 min = 48.0
+
+# outline fixed at RTL freeze: die 3086.40 x 2377.62 um (1.30:1), 55% utilized at the
+# start of placement
+[[goal]]
+figure = "die_area_um2"
+max = 7338300
