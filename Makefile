@@ -41,13 +41,7 @@ early: $(FLOW_BUILD)/6_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out build/signoff-early
 
 # everything to GDS, one whole sign-off run and the project's own checks
-# The first run's parasitics drive the timing repair on the routed database; the second run
-# judges the repaired layout.
 signoff:
-	$(MAKE) gds power-sources
-	-signoff run $(SIGNOFF_CONFIG) --out build/signoff-full
-	$(MAKE) eco-parasitics
-	$(MAKE) eco-timing
 	$(MAKE) gds power-sources
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full
 	$(MAKE) check-floorplan check-route check-scan check-four-state check-utilization

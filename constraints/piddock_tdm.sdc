@@ -130,6 +130,17 @@ if {$sdc_mode eq "flow"} {
     set_max_delay 40.0 -from [get_ports {test_mode scan_en}]
 }
 
+# The alignment loop's broadcast to the ratio counters keeps 1.2 ns of its period in reserve
+# for the first late change, which adds about two gate levels to it. Synthesis and layout time
+# it against the period less the reserve. The late change's own stage sets the reserve to 0.
+if {![info exists align_reserve]} {
+    set align_reserve 1.2
+}
+if {$sdc_mode eq "flow" && $align_reserve > 0} {
+    set_max_delay [expr {6.25 - $align_reserve}] -from [get_cells u_align.*] \
+        -to [get_cells {u_rx.g_pin*count* u_tx.g_pin*count*}]
+}
+
 # In test mode the reset synchroniser is bypassed and core_rst_n reaches every core flop
 # directly, at the 40 ns test period. Synthesis and layout bound that path by the test period
 # and keep the one core period only into the synchroniser, as the func mode times it.

@@ -1,17 +1,12 @@
 source flow/settings.tcl
+source flow/corners.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db $build/8_global_route.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers
 
 if {[info exists ::env(FLOW_HOOK)]} {
@@ -33,9 +28,6 @@ if {$overflow > $overflow_limit} {
 # detailed route
 file mkdir $build/reports
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1
-
-# repair on extracted wires
-repair_routed_timing -extract_args [list -ext_model_file $rcx_rules]
 
 # Fill cells only, because the kit's decap cells break rule M1.b.
 filler_placement $fill_cells

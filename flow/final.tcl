@@ -1,13 +1,7 @@
 source flow/settings.tcl
+source flow/corners.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
-# the routed database, or its timing repair against sign-off's parasitics once that exists
+read_corner_libraries
 read_db $::env(ROUTED_DB)
 
 # views
@@ -17,16 +11,13 @@ write_def $build/final/$design.def
 write_verilog -remove_cells $fill_cells $build/final/$design.v
 
 # extracted timing
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $build/final/$design.spef
-read_spef -corner slow $build/final/$design.spef
-read_spef -corner fast $build/final/$design.spef
+write_corner_parasitics $build/final/$design.spef
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
 
 set summary [open $build/reports/final_timing.txt w]
-puts $summary "func mode, extracted parasitics"
+puts $summary "func mode, extracted parasitics at sign-off's corners"
 puts $summary "setup_slow_wns [format %.3f [worst_slack -max -corner slow]]"
 puts $summary "setup_slow_tns [format %.3f [total_negative_slack -max -corner slow]]"
 puts $summary "hold_fast_wns [format %.3f [worst_slack -min -corner fast]]"
@@ -78,3 +69,6 @@ report_checks -path_delay min -corner fast -group_path_count 5 -format end > $bu
 report_checks -path_delay min -corner fast -digits 3 >> $build/reports/final_hold.txt
 report_clock_skew > $build/reports/final_clock.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/final_limits.txt
+
+# constant nets
+source flow/report_ties.tcl

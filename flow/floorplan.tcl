@@ -198,22 +198,37 @@ foreach macro [$block getInsts] {
 }
 puts "flops at sram pins: $pinned"
 
-# The rest of each channel is kept free of cells for global placement, because every buffer put
-# there adds a wire through the channel's mouth, which the read data, write data and address
-# nets already fill. The blockages are soft, so that clock and repair buffers can still stand
-# next to the pin registers. Hard blockages left more overflow at the mouths (649 gcells
+# Each channel is kept free of other cells for global placement, its pin rows too, because every
+# cell put there adds a wire through the channel's mouth, which the read data, write data and
+# address nets already fill. Left open, the pin rows drew lane and ratio registers to the far end
+# of the bank channels (run 04). The blockages are soft, so that clock and repair buffers can still
+# stand next to the pin registers. Hard blockages left more overflow at the mouths (649 gcells
 # against 365), since those buffers then crowded the pin rows.
 set channel_dbu [expr {round($channel_height * $dbu)}]
-set pinned_dbu [expr {$keepout + $pinned_rows * $row_dbu}]
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock] || [$macro getOrient] ne "MX"} {
         continue
     }
     set box [$macro getBBox]
-    set blockage [odb::dbBlockage_create $block [$box xMin] [expr {[$box yMax] + $pinned_dbu}] \
-        [$box xMax] [expr {[$box yMax] + $channel_dbu - $pinned_dbu}]]
+    set blockage [odb::dbBlockage_create $block [$box xMin] [$box yMax] \
+        [$box xMax] [expr {[$box yMax] + $channel_dbu}]]
     $blockage setSoft
 }
+
+# The strip between the core's west edge and the bank column takes no cells either. Cells placed
+# there drew north-south nets along it, the only vertical way past the column on that side.
+set column_boxes [lmap macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $bank_master} {
+        continue
+    }
+    $macro getBBox
+}]
+set strip_x2 [tcl::mathfunc::min {*}[lmap box $column_boxes {$box xMin}]]
+set strip_y1 [tcl::mathfunc::min {*}[lmap box $column_boxes {$box yMin}]]
+set strip_y2 [tcl::mathfunc::max {*}[lmap box $column_boxes {$box yMax}]]
+set core_box [$block getCoreArea]
+set blockage [odb::dbBlockage_create $block [$core_box xMin] $strip_y1 $strip_x2 $strip_y2]
+$blockage setSoft
 
 # crossbar bands
 # Each bank pair's first crossbar stage (its select copy, the 48 picks and their registers) fills a
@@ -393,6 +408,71 @@ set cable_x2 [expr {round(($stage_one_x + $cable_stage_width / 2) * $dbu)}]
 set count [add_region cable_stage_one $cable_x1 $cable_y1 $cable_x2 $cable_y2 $stage_one]
 if {$count != 193} {
     error "found $count flops of the first cable stage"
+}
+
+# schedule read-back
+# The AHB read-back takes 32 bits out of the 640-bit schedule entry, so its mux gathers the read
+# data of all ten SRAMs. Left free, it stood at the mouth of the middle schedule channel, which
+# overflowed (run 04). Its cells are kept in a strip along the column's west side, where the data
+# of each channel come out.
+proc source_kinds {net} {
+    global kinds_of
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return {}
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+        if {[string match {g_schedule*data_q*} $name]} {
+            return schedule
+        } elseif {[string match {u_ahb.*} $name]} {
+            return request
+        }
+        return other
+    }
+    if {[dict exists $kinds_of $name]} {
+        return [dict get $kinds_of $name]
+    }
+    dict set kinds_of $name {}
+    set kinds {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            set kinds [lsort -unique [concat $kinds [source_kinds [$iterm getNet]]]]
+        }
+    }
+    dict set kinds_of $name $kinds
+    return $kinds
+}
+set kinds_of [dict create]
+set read_registers [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] u_ahb.u_regs.rsp_rdata*]
+foreach name $read_registers {
+    set data_pin [[$block findInst $name] findITerm D]
+    if {$data_pin ne "NULL" && [$data_pin getNet] ne "NULL"} {
+        source_kinds [$data_pin getNet]
+    }
+}
+set read_mux {}
+dict for {name kinds} $kinds_of {
+    if {"schedule" in $kinds && "other" ni $kinds} {
+        lappend read_mux [$block findInst $name]
+    }
+}
+set schedule_boxes [lmap macro [$block getInsts] {
+    if {[[$macro getMaster] getName] ne $schedule_master} {
+        continue
+    }
+    $macro getBBox
+}]
+set read_x2 [expr {[tcl::mathfunc::min {*}[lmap box $schedule_boxes {$box xMin}]] \
+    - round($macro_halo_x * $dbu)}]
+set read_x1 [expr {$read_x2 - round($schedule_read_width * $dbu)}]
+set read_y1 [tcl::mathfunc::min {*}[lmap box $schedule_boxes {$box yMin}]]
+set read_y2 [tcl::mathfunc::max {*}[lmap box $schedule_boxes {$box yMax}]]
+set count [add_region schedule_read $read_x1 $read_y1 $read_x2 $read_y2 $read_mux]
+puts "schedule read-back cells in the strip: $count"
+if {$count == 0} {
+    error "no schedule read-back mux found behind u_ahb.u_regs.rsp_rdata"
 }
 
 # pins

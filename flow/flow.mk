@@ -1,4 +1,5 @@
-FLOW_BUILD := build/flow
+FLOW_BUILD ?= build/flow
+export FLOW_BUILD
 OPENROAD ?= openroad -threads $(THREADS)
 SETTINGS := flow/settings.tcl
 
@@ -36,7 +37,7 @@ $(FLOW_BUILD)/stamps/grid: flow/grid.tcl $(SETTINGS) $(FLOW_BUILD)/2_scan_swap.o
 $(FLOW_BUILD)/3_grid.odb: $(FLOW_BUILD)/stamps/grid
 	$(call run_stage,grid)
 
-$(FLOW_BUILD)/stamps/global_place: flow/global_place.tcl $(SETTINGS) $(FLOW_BUILD)/3_grid.odb \
+$(FLOW_BUILD)/stamps/global_place: flow/global_place.tcl flow/corners.tcl $(SETTINGS) $(FLOW_BUILD)/3_grid.odb \
     $(SYNTH_DIR)/synchronisers.txt constraints/piddock_tdm.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/stamps/global_place
@@ -48,14 +49,14 @@ $(FLOW_BUILD)/stamps/scan_stitch: flow/scan_stitch.tcl $(SETTINGS) $(FLOW_BUILD)
 $(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/stamps/scan_stitch
 	$(call run_stage,scan_stitch)
 
-$(FLOW_BUILD)/stamps/place: flow/place.tcl $(SETTINGS) $(FLOW_BUILD)/5_scan_stitch.odb \
+$(FLOW_BUILD)/stamps/place: flow/place.tcl flow/corners.tcl flow/constants.tcl flow/report_ties.tcl $(SETTINGS) $(FLOW_BUILD)/5_scan_stitch.odb \
     constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
 	$(stamp)
 $(FLOW_BUILD)/6_place.odb $(FLOW_BUILD)/6_place.def &: $(FLOW_BUILD)/stamps/place
 	$(call run_stage,place)
 
 # reports and picture
-$(FLOW_BUILD)/stamps/report_place: flow/report_place.tcl flow/path_classes.tcl $(SETTINGS) \
+$(FLOW_BUILD)/stamps/report_place: flow/report_place.tcl flow/corners.tcl flow/path_classes.tcl $(SETTINGS) \
     $(FLOW_BUILD)/6_place.odb \
     constraints/func.sdc constraints/piddock_tdm.sdc FORCE
 	$(stamp)
@@ -81,7 +82,7 @@ check-floorplan: $(FLOW_BUILD)/6_place.def
 	@tail -1 $(FLOW_BUILD)/logs/check_floorplan.log
 
 # clock tree, routing and final views
-$(FLOW_BUILD)/stamps/cts: flow/cts.tcl $(SETTINGS) $(FLOW_BUILD)/6_place.odb \
+$(FLOW_BUILD)/stamps/cts: flow/cts.tcl flow/corners.tcl flow/clock_tree.tcl $(SETTINGS) $(FLOW_BUILD)/6_place.odb \
     constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
 	$(stamp)
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/stamps/cts
@@ -90,7 +91,7 @@ $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/stamps/cts
 .PHONY: cts
 cts: $(FLOW_BUILD)/7_cts.odb
 
-$(FLOW_BUILD)/stamps/global_route: flow/global_route.tcl $(SETTINGS) $(FLOW_BUILD)/7_cts.odb \
+$(FLOW_BUILD)/stamps/global_route: flow/global_route.tcl flow/corners.tcl $(SETTINGS) $(FLOW_BUILD)/7_cts.odb \
     constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
 	$(stamp)
 $(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/stamps/global_route
@@ -99,16 +100,27 @@ $(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/stamps/global_route
 .PHONY: global-route
 global-route: $(FLOW_BUILD)/8_global_route.odb
 
-$(FLOW_BUILD)/stamps/detail_route: flow/detail_route.tcl $(SETTINGS) $(FLOW_BUILD)/8_global_route.odb \
+$(FLOW_BUILD)/stamps/detail_route: flow/detail_route.tcl flow/corners.tcl $(SETTINGS) $(FLOW_BUILD)/8_global_route.odb \
     constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
 	$(stamp)
 $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/stamps/detail_route
 	$(call run_stage,detail_route)
 
-ROUTED_DB := $(firstword $(wildcard $(FLOW_BUILD)/10_eco.odb) $(FLOW_BUILD)/9_route.odb)
+# timing repair on the routed wires, extracted at both corners
+$(FLOW_BUILD)/stamps/routed_timing: flow/routed_timing.tcl flow/corners.tcl $(SETTINGS) \
+    $(FLOW_BUILD)/9_route.odb constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
+	$(stamp)
+$(FLOW_BUILD)/10_repair.odb: $(FLOW_BUILD)/stamps/routed_timing
+	$(call run_stage,routed_timing)
+
+.PHONY: routed-timing
+routed-timing: $(FLOW_BUILD)/10_repair.odb
+
+ROUTED_DB ?= $(FLOW_BUILD)/10_repair.odb
 export ROUTED_DB
 
-$(FLOW_BUILD)/stamps/final: flow/final.tcl flow/path_classes.tcl $(SETTINGS) $(ROUTED_DB) \
+$(FLOW_BUILD)/stamps/final: flow/final.tcl flow/path_classes.tcl flow/report_ties.tcl flow/corners.tcl \
+    $(SETTINGS) $(ROUTED_DB) \
     constraints/func.sdc constraints/piddock_tdm.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/$(DESIGN).v &: $(FLOW_BUILD)/stamps/final
@@ -151,26 +163,3 @@ final: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/$(DESIGN).gds
 gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 picture-final: $(FLOW_BUILD)/final/$(DESIGN).png
 power-sources: signoff/piddock_tdm.power.toml
-
-# timing repair on the routed database against sign-off's parasitics
-# The stage keeps its own copy of the parasitics, because each sign-off run empties its folder.
-SIGNOFF_PARASITICS ?= build/signoff-full/parasitics
-ECO_PARASITICS := $(FLOW_BUILD)/eco_parasitics
-
-.PHONY: eco-parasitics
-eco-parasitics:
-	@mkdir -p $(ECO_PARASITICS)
-	cp $(SIGNOFF_PARASITICS)/slow_1p08V_125C.spef $(SIGNOFF_PARASITICS)/fast_1p32V_m40C.spef \
-	    $(ECO_PARASITICS)/
-
-$(FLOW_BUILD)/stamps/eco_timing: flow/eco_timing.tcl $(SETTINGS) $(FLOW_BUILD)/9_route.odb \
-    $(ECO_PARASITICS)/slow_1p08V_125C.spef $(ECO_PARASITICS)/fast_1p32V_m40C.spef \
-    constraints/piddock_tdm.sdc FORCE
-	$(stamp)
-$(FLOW_BUILD)/10_eco.odb: $(FLOW_BUILD)/stamps/eco_timing
-	@mkdir -p $(FLOW_BUILD)/logs
-	ECO_PARASITICS=$(ECO_PARASITICS) $(PNR) -log $(FLOW_BUILD)/logs/eco_timing.log \
-	    flow/eco_timing.tcl > /dev/null || { tail -20 $(FLOW_BUILD)/logs/eco_timing.log; exit 1; }
-
-.PHONY: eco-timing
-eco-timing: $(FLOW_BUILD)/10_eco.odb

@@ -1,11 +1,10 @@
 source flow/settings.tcl
+source flow/corners.tcl
 
-foreach lib $slow_libs {
-    read_liberty $lib
-}
+read_corner_libraries
 read_db $build/3_grid.odb
 read_sdc $flow_sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers
 
 # synchroniser stages

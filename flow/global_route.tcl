@@ -1,17 +1,12 @@
 source flow/settings.tcl
+source flow/corners.tcl
 
-define_corners slow fast
-foreach lib $slow_libs {
-    read_liberty -corner slow $lib
-}
-foreach lib $fast_libs {
-    read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_db $build/7_cts.odb
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers
 
 if {[info exists ::env(FLOW_HOOK)]} {

@@ -1,11 +1,10 @@
 source flow/settings.tcl
+source flow/corners.tcl
 
-foreach lib $slow_libs {
-    read_liberty $lib
-}
+read_corner_libraries
 read_db $build/5_scan_stitch.odb
 read_sdc $flow_sdc
-source $platform/setRC.tcl
+set_corner_rc
 set_routing_layers -signal $signal_layers
 
 # settings of the layout tool's own
@@ -24,15 +23,17 @@ foreach region [$block getRegions] {
 }
 
 # repair
+# Constants get tie cells among their loads before any repair, so that no constant net is long
+# enough to be buffered.
+source flow/constants.tcl
 buffer_ports
 estimate_parasitics -placement
 repair_design
-repair_tie_fanout -separation 2 sg13g2_tielo/L_LO
-repair_tie_fanout -separation 2 sg13g2_tiehi/L_HI
 detailed_placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+source flow/report_ties.tcl
 
 write_db $build/6_place.odb
 write_def $build/6_place.def

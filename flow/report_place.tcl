@@ -1,11 +1,10 @@
 source flow/settings.tcl
+source flow/corners.tcl
 
-foreach lib $slow_libs {
-    read_liberty $lib
-}
+read_corner_libraries
 read_db $build/6_place.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_corner_rc
 estimate_parasitics -placement
 
 file mkdir $build/reports

@@ -18,6 +18,9 @@ set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 set rcx_rules $platform/rcx_patterns.rules
 set design piddock_tdm
 set build build/flow
+if {[info exists ::env(FLOW_BUILD)]} {
+    set build $::env(FLOW_BUILD)
+}
 set flow_sdc constraints/piddock_tdm.sdc
 set func_sdc constraints/func.sdc
 
@@ -52,6 +55,7 @@ set cable_stage_one_share 0.4
 set band_density 0.5
 set gap_sites 12
 set commit_height 60.0
+set schedule_read_width 60.0
 set reset_reach 60.0
 
 # pins
@@ -75,6 +79,10 @@ set macro_strap_pitch 20.0
 # router room.
 set start_utilisation 0.55
 set placed_utilisation 0.65
+# A tie cell serves at most eight loads within 30 um, in bands of four rows.
+set tie_fanout 8
+set tie_reach 30.0
+set tie_band_rows 4
 set place_density 0.62
 # The seed is fixed, so that runs repeat.
 set place_seed 4
@@ -93,6 +101,11 @@ set sram_tap_reach 150.0
 set hold_margin 0.1
 
 # routing
+# The repair on extracted wires aims a little above zero, because the fill and the incremental
+# route that follow it move a few wires.
+set routed_setup_margin 0.03
+set routed_hold_margin 0.05
+
 # Metal1 carries the rails and the cell pins. Signals use Metal2 to Metal5.
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}
