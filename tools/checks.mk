@@ -6,15 +6,14 @@ CHECKS_BUILD := build/checks
 # latest layouts
 ROUTED_DEF := $(FLOW_BUILD)/final/$(DESIGN).def
 SCAN_LAYOUT ?= $(firstword $(wildcard $(ROUTED_DEF)) $(FLOW_BUILD)/6_place.def)
-CLOCK_LAYOUT ?= $(firstword $(wildcard $(FLOW_BUILD)/8_route.odb $(FLOW_BUILD)/7_cts.odb) \
-    $(FLOW_BUILD)/6_place.odb)
+CLOCK_LAYOUT ?= $(firstword $(wildcard $(ROUTED_DB) $(FLOW_BUILD)/7_cts.odb) $(FLOW_BUILD)/6_place.odb)
 UTIL_START ?= $(FLOW_BUILD)/3_grid.odb
 UTIL_END ?= $(firstword $(wildcard $(ROUTED_DEF)) $(FLOW_BUILD)/6_place.odb)
 
-# parasitics extracted by sign-off, for a routed layout
+# parasitics of the routed layout at each corner, as the final stage extracts them
+CLOCK_SPEF_SLOW ?= $(wildcard $(FLOW_BUILD)/final/$(DESIGN)_slow.spef)
+CLOCK_SPEF_FAST ?= $(wildcard $(FLOW_BUILD)/final/$(DESIGN)_fast.spef)
 SIGNOFF_RUN ?= build/signoff-full
-CLOCK_SPEF_SLOW ?= $(firstword $(wildcard $(SIGNOFF_RUN)/parasitics/slow*.spef))
-CLOCK_SPEF_FAST ?= $(firstword $(wildcard $(SIGNOFF_RUN)/parasitics/fast*.spef))
 
 .PHONY: check-scan check-four-state check-clocks check-utilization
 
