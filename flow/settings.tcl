@@ -99,6 +99,7 @@ set clock_skew 0.15
 set sram_clock_levels 1
 set sram_tap_reach 150.0
 set hold_margin 0.1
+set capture_clock_delay_cell sg13g2_buf_2
 
 # routing
 # The repair on extracted wires aims a little above zero, because the fill and the incremental
