@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/piddock_tdm.toml
@@ -17,6 +18,7 @@ help:
 	@echo "         check-floorplan check-scan check-four-state check-utilization check-clocks"
 	@echo "         cts global-route route final gds picture-final power-sources"
 	@echo "         check-route check-grid-em equiv-synth equiv-final early ci signoff"
+	@echo "         views REVISION=base|eco1|eco2"
 
 # rtl lint at the built size and at both ends of the SLOTS range
 lint:
