@@ -374,3 +374,89 @@ Resets
 Each reset must last at least four ``fab_clk`` cycles, so that the other
 domain sees it. No AHB transfer is forwarded to the core while either side is
 in reset.
+
+Revisions
+---------
+
+The block is delivered as three revisions with the same ports and register
+map. The base revision behaves as this document describes above. Revision
+``eco1`` holds alignment corrections to the end of the frame, and revision
+``eco2`` does that and keeps a pin's previous bit in invalid slots. The
+specification, section Late changes, gives the cycle of every event. In the
+table, y is the frame count at which a ``frame_sync`` is registered (one
+cycle after the port) and W is the boundary cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - base
+     - ``eco1``
+     - ``eco2``
+   * - ``frame_sync`` late by k slots (y = 2k - 1, 1 <= k <= SLOTS / 2),
+       nothing held
+     - slot pair (y - 1, y) runs again at once
+     - the last slot pair of the frame (entries 2 x SLOTS - 2 and
+       2 x SLOTS - 1) runs again at fc = 2 x SLOTS - 1, and W comes two
+       cycles later
+     - as ``eco1``
+   * - ``frame_sync`` early by k slots, k >= 2, nothing held
+     - the next slot pair is left out at once
+     - the last slot pair of the frame is left out, the frame ends with W at
+       fc = 2 x SLOTS - 3
+     - as ``eco1``
+   * - ``frame_sync`` early by one slot (y = 2 x SLOTS - 3), nothing held
+     - the frame ends at once (W)
+     - as base
+     - as base
+   * - second late or early ``frame_sync`` in a frame with a correction held
+     - (acts like the first)
+     - dropped, the held correction acts as planned
+     - as ``eco1``
+   * - ``frame_sync`` in phase (y = 2 x SLOTS - 1) with a repeat held
+     - (nothing is held)
+     - the repeat is discarded, the cycle is W, IN_PHASE set
+     - as ``eco1``
+   * - ``frame_sync`` early by one slot with a skip held
+     - (nothing is held)
+     - the frame ends at once (W), once
+     - as ``eco1``
+   * - ``frame_sync`` off the slot grid, in phase, or missing
+     - as described above
+     - as base, a held correction stays
+     - as ``eco1``
+   * - STICKY.SYNC_SLIP and STATUS.IN_PHASE
+     - a correction sets SYNC_SLIP and clears IN_PHASE
+     - every late or early ``frame_sync``, held, acted on at once or
+       dropped, sets SYNC_SLIP and clears IN_PHASE when it is registered.
+       The later action of a held correction changes neither.
+     - as ``eco1``
+   * - core reset with a correction held
+     - (nothing is held)
+     - the correction is lost, the loop searches again
+     - as ``eco1``
+   * - slot with its valid bit clear, previous period running
+     - the pin sends 0 in that slot
+     - as base
+     - the pin keeps the bit that its previous ``tx_strobe`` loaded, from
+       any frame, half or ratio
+   * - slot with its valid bit set
+     - the slot's bit
+     - as base
+     - as base, also a 0 from an unread bank or a bank code of 12 to 15
+   * - previous period not running
+     - every ``tx_strobe`` loads 0
+     - as base
+     - as base
+   * - ``tx_data`` after a core reset
+     - 0
+     - as base
+     - 0, and invalid slots keep 0 until the pin's first valid slot after
+       the reset
+
+A held repeat sends the slot of the frame's last ``tx_strobe`` again, and
+writes the bit of the following ``rx_strobe`` over the receive slot that the
+frame's last ``rx_strobe`` wrote. A held skip ends the frame one slot early,
+so the slot that the frame's last strobe would have carried is neither
+received nor sent in that frame. In ``eco2`` an invalid slot that a held
+repeat sends again keeps the pin's bit.

@@ -233,8 +233,9 @@ gates are cloned by lane group.
 
 Each transmit pin has a ratio counter and live ratio like a receive pin. On
 each ``tx_strobe`` the output register of pin p loads the bit of slot
-(counter) of the reading half, or 0 where that slot's valid bit is clear, and
-the counter steps. ``tx_data`` therefore changes two cycles after the
+(counter) of the reading half, or 0 where that slot's valid bit is clear
+(revision ``eco2`` holds instead, see section Late changes), and the counter
+steps. ``tx_data`` therefore changes two cycles after the
 ``tx_strobe`` that calls for it. The reading half toggles at W, so the
 transmit frame that starts at W sends what the entries of the period before
 W wrote. ``tx_data`` is held at 0 while no period before the current one ran.
@@ -274,6 +275,8 @@ a frame. A correction sets sticky SYNC_SLIP and clears STATUS.IN_PHASE. An
 early ``frame_sync`` one slot ahead (y = 2 x SLOTS - 3) skips to fc = 0 and
 makes its cycle W. Because ``frame_sync`` keeps to the slot grid and
 acquisition takes its phase from it, a correction is always a whole slot.
+Revisions ``eco1`` and ``eco2`` hold a repeat or skip until the end of the
+frame, as section Late changes describes.
 
 A correction, and a boundary, reach the frame counter and all 192 ratio
 counters in the same cycle. In that cycle each transmit counter takes
@@ -479,19 +482,208 @@ RTL, netlist and LEF agree. Shift runs at 25 MHz.
 Late changes
 ------------
 
-Two changes follow the netlist freeze as ECOs on the routed database. Each
-adds or moves at most 1% of the instances and keeps the clock tree, macros,
-grid and pins.
+Two changes follow the netlist freeze as ECOs on the routed database. The
+base revision has neither of them, revision ``eco1`` has the alignment hold,
+and revision ``eco2`` has the alignment hold and the previous-bit rule. Each
+change is an RTL patch that the build applies to a copy of the frozen
+sources, so the base RTL stays as it is. Each change adds or moves at most 1%
+of the instances and keeps the clock tree, macros, grid and pins. Its new
+flops join existing clock leaves and scan chains. Everything not named in
+this section behaves as in the base revision.
 
-* The alignment loop holds a correction until the end of the frame and drops
-  a second one in the same frame. A held repeat acts at fc = 2 x SLOTS - 1
-  and a held skip at fc = 2 x SLOTS - 3, so both use the base revision's
-  counter broadcast unchanged. The change is about 40 gates and 2 flops in
-  the loop.
-* A lane whose valid bit is clear keeps the pin's previous bit instead of 0.
-  Because every transmit slot stores its valid bit, the change makes the
-  pin's output register hold where the slot's valid bit is clear, which
-  keeps the previous bit on the pin also when the pin's ratio is below SLOTS.
+Alignment hold
+~~~~~~~~~~~~~~
+
+In revisions ``eco1`` and ``eco2`` the alignment loop reads a registered
+``frame_sync`` exactly as the table in section Alignment loop gives, but a
+repeat or a skip no longer acts in the cycle in which it is seen. It is held
+until the end of the frame, and a second correction seen in the same frame
+is dropped. Two flops in ``tdm_align`` hold the correction:
+``correction_held`` and ``held_repeat`` (1 for a repeat, 0 for a skip). Both
+reset to 0.
+
+A ``frame_sync`` seen at fc = y while no correction is held is handled as
+follows, with x = (y + 1) mod 2 x SLOTS as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - x
+     - reading
+     - action
+   * - 0
+     - in phase
+     - none, STATUS.IN_PHASE set (as in the base revision)
+   * - odd
+     - not on the slot grid
+     - ignored, sticky SYNC_PHASE (as in the base revision)
+   * - even, 2 to SLOTS
+     - late by x/2 slots
+     - repeat held, fc counts on
+   * - even, SLOTS + 2 to 2 x SLOTS - 4
+     - early by (2 x SLOTS - x)/2 slots, at least two
+     - skip held, fc counts on
+   * - 2 x SLOTS - 2 (y = 2 x SLOTS - 3)
+     - early by one slot
+     - skip at once: fc goes to 0 and the cycle is W (as in the base
+       revision), nothing is held
+
+A held correction acts at a fixed frame count, where both kinds use the
+counter broadcast of the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - held
+     - acts in the cycle with
+     - fc in the next cycle
+     - broadcast
+     - effect
+   * - repeat
+     - fc = 2 x SLOTS - 1, no ``frame_sync`` registered in it
+     - 2 x SLOTS - 2
+     - every counter steps back one (the base revision's repeat)
+     - the cycle is not W, the last slot pair (entries 2 x SLOTS - 2 and
+       2 x SLOTS - 1) runs again, and W follows two cycles later at
+       fc = 2 x SLOTS - 1, so the frame lasts 2 x SLOTS + 2 cycles
+   * - skip
+     - fc = 2 x SLOTS - 3
+     - 0
+     - every counter restarts (the base revision's boundary)
+     - the cycle is W, the last slot pair is left out, and the frame lasts
+       2 x SLOTS - 2 cycles
+
+``correction_held`` clears in the cycle after the action. Between its
+detection and its action a held correction always finds its action cycle in
+the same frame, because fc only counts up meanwhile and every correction
+that could move it is dropped. A frame therefore carries at most one
+correction, and the loop still closes a larger error by one slot a frame. A
+``frame_sync`` one slot late, seen at fc = 1, is held to fc = 2 x SLOTS - 1,
+and the next ``frame_sync`` then falls in phase.
+
+A ``frame_sync`` that is registered while a correction is held, including
+the held correction's own action cycle, is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``frame_sync`` at
+     - held
+     - outcome
+   * - y even (not on the slot grid)
+     - repeat or skip
+     - ignored, SYNC_PHASE set, the held correction stays
+   * - y odd, below 2 x SLOTS - 3 (late or early)
+     - repeat or skip
+     - dropped; the held correction stays and acts as planned
+   * - y = 2 x SLOTS - 3 (early by one slot)
+     - repeat
+     - dropped, the cycle is not W; the held repeat acts at
+       fc = 2 x SLOTS - 1
+   * - y = 2 x SLOTS - 3 (early by one slot)
+     - skip
+     - the held skip acts in this cycle (fc goes to 0, W), which is what
+       the ``frame_sync`` alone calls for; nothing is held afterwards
+   * - y = 2 x SLOTS - 1 (in phase)
+     - repeat
+     - the held repeat is discarded and the cycle is an ordinary W, fc
+       goes to 0; STATUS.IN_PHASE set
+   * - y = 2 x SLOTS - 1 (in phase)
+     - skip
+     - cannot occur, because the held skip has ended the frame at
+       fc = 2 x SLOTS - 3
+
+The status bits follow the detection and keep the register map of the base
+revision. Every ``frame_sync`` read as late or early, whether it is held,
+acts at once or is dropped, sets sticky SYNC_SLIP and clears STATUS.IN_PHASE
+in the cycle in which it is registered. The action of a held correction
+changes neither bit. STATUS.IN_PHASE is set only by a ``frame_sync`` in phase,
+as in the base revision.
+
+Acquisition is unchanged. While the loop searches, no correction is read, so
+nothing is held, and the first registered ``frame_sync`` makes its own cycle
+W. A core reset clears both hold flops, so a correction held when the reset
+is asserted is lost, and the loop searches again after the reset.
+
+In these revisions no correction steps the counters forward, because every
+skip ends the frame, and the forward step of the broadcast stays unused. The
+repeat and the boundary act at odd fc, while strobes come at even fc, so no
+strobe is lost. The boundary events keep their offsets from W, and W falls
+at fc = 2 x SLOTS - 1 or, after a skip, at fc = 2 x SLOTS - 3. A held repeat
+writes the bit of the following receive strobe over the slot that the
+frame's last receive strobe wrote, and sends the slot of the frame's last
+transmit strobe again. Its two entries run again, so their commits are
+written again with the same data and their lanes load the same slots again.
+A held skip ends the frame one slot early, as the base revision's skip at
+fc = 2 x SLOTS - 3 does. The slot that the frame's last strobe would have
+carried is neither received nor sent in that frame, and the two last entries
+are left out (a missing commit sets COMMIT_LOST).
+
+The held action is decoded from the two hold flops and the registered frame
+counter flags, which are all ready at the start of the cycle. The frame sync
+register enters the boundary through one AND-OR term and the repeat through
+one gate (the in-phase ``frame_sync`` that cancels it), so the path to the
+broadcast is no deeper than in the base revision and keeps the 1.2 ns that
+the loop reserves for two added gate levels.
+
+Previous bit
+~~~~~~~~~~~~
+
+In revision ``eco2`` a transmit slot whose valid bit is clear keeps the pin's
+previous bit instead of sending 0. The frame buffer still stores each slot's
+bit and valid bit as in the base revision. The change is at the output
+register of each pin, which loads only where the selected slot of the reading
+half is valid and otherwise holds its value. A registered ``tx_strobe`` gives
+the following load, with the counter stepping as in the base revision in
+every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - previous period
+     - slot (counter) of the reading half
+     - base and ``eco1``
+     - ``eco2``
+   * - not running
+     - any
+     - loads 0
+     - loads 0
+   * - running
+     - valid bit set
+     - loads the slot's bit
+     - loads the slot's bit
+   * - running
+     - valid bit clear
+     - loads 0
+     - holds
+
+Without a registered ``tx_strobe`` the register holds in every revision. The
+held bit is the last bit that a strobe loaded into the pin's register,
+whatever frame, half or slot it came from. A pin whose ratio R is below
+SLOTS sends its slots 0 to R - 1 again and again, and each invalid slot in
+that sequence repeats the bit sent just before it. A slot with a valid bit
+set sends its own bit, also a 0 that a lane took from an unread bank.
+
+The output register resets to 0, and while no period before the current one
+ran every strobe loads 0, as in the base revision. The first frame sent after
+a start therefore holds 0 in its invalid slots up to the pin's first valid
+slot, provided that the period before it, which did not run, had at least
+one ``tx_strobe``. Without such a strobe the pin holds the bit that it showed
+when the strobes stopped, which is 0 after a core reset.
+
+A ratio change and the reading half toggle both take effect at W, which
+falls at odd fc, while the registered strobes come at even fc. Each strobe
+therefore reads the bit, the valid bit and the counter of one half and one
+ratio, and the hold keeps the pin's last bit across W. When slot 0 of a
+frame is invalid, the pin keeps the last bit of the previous frame, taken
+from the other half and counted with the old ratio. With the alignment hold,
+the last slot that a held repeat sends again follows the same rule, so an
+invalid slot repeated keeps the pin's bit, and a skipped slot sends nothing.
+
+The valid bit of the selected slot is new logic, a second multiplexer by
+counter and half beside the one for the bit, and its output becomes the load
+enable of the pin's output register. The change is therefore larger than the
+hundred gates first estimated for it.
 
 Units
 -----

@@ -14,6 +14,8 @@ done
 
 # RTL_DIR can name another copy of the RTL, such as a deliberately broken one
 rtl_dir=${RTL_DIR:-rtl}
+tb_dir=${TB_DIR:-tb}
+design_json=${DESIGN_JSON:-design.json}
 period_ns=6.25
 build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build/logs"
@@ -38,8 +40,8 @@ files=$build/files.f
   for source in "$rtl_dir"/*.v; do
     echo "$source"
   done
-  echo "tb/tdm_model.sv"
-  echo "tb/tdm_tb.sv"
+  echo "$tb_dir/tdm_model.sv"
+  echo "$tb_dir/tdm_tb.sv"
 } > "$files"
 while read -r line; do
   case "$line" in
@@ -54,10 +56,10 @@ if [ ${#selected[@]} -gt 0 ]; then
   for name in "${selected[@]}"; do
     runs+=("$(echo "$name" | sed 's/^\([^+]\)/+\1/; s/,/ +/g')")
   done
-elif [ -f design.json ]; then
+elif [ -f "$design_json" ]; then
   while IFS= read -r line; do
     runs+=("$line")
-  done < <(python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+  done < <(python3 -c 'import json; [print(p) for p in json.load(open("'"$design_json"'"))["bench"]["plusargs"]]')
 else
   runs=("+test=workload" "+test=interchange" "+test=conflict" "+test=core_reset" "+test=fab_reset"
         "+test=align" "+test=ratios" "+test=pages" "+test=regs" "+test=random +seed=1" "+test=random +seed=2")
