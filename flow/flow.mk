@@ -152,14 +152,22 @@ $(FLOW_BUILD)/final/$(DESIGN).png: flow/picture_final.tcl $(FLOW_BUILD)/final/$(
 	    > $(FLOW_BUILD)/logs/picture_final.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/picture_final.log; exit 1; }
 
+# the README's picture: cells coloured by unit, no wires
+PYTHON_EXE ?= python3
+PICTURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_stdcell.lef \
+    RM_IHPSG13_1P_64x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+$(FLOW_BUILD)/final/$(DESIGN)_units.png: flow/picture_units.py $(FLOW_BUILD)/final/$(DESIGN).def
+	$(PYTHON_EXE) flow/picture_units.py $(FLOW_BUILD)/final/$(DESIGN).def $@ $(PICTURE_LEFS)
+
 signoff/piddock_tdm.power.toml: flow/power_sources.tcl $(FLOW_BUILD)/final/$(DESIGN).def
 	$(OPENROAD) -no_splash -exit flow/power_sources.tcl > $(FLOW_BUILD)/logs/power_sources.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/logs/power_sources.log; exit 1; }
 	@grep feed $(FLOW_BUILD)/logs/power_sources.log
 
-.PHONY: route final gds picture-final power-sources
+.PHONY: route final gds picture-final picture-units power-sources
 route: $(FLOW_BUILD)/9_route.odb
 final: $(FLOW_BUILD)/final/$(DESIGN).def $(FLOW_BUILD)/final/$(DESIGN).gds
 gds: $(FLOW_BUILD)/final/$(DESIGN).gds
 picture-final: $(FLOW_BUILD)/final/$(DESIGN).png
+picture-units: $(FLOW_BUILD)/final/$(DESIGN)_units.png
 power-sources: signoff/piddock_tdm.power.toml
