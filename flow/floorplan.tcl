@@ -350,9 +350,11 @@ set count [add_region commit_foot $column_right_x $commit_y1 $commit_x2 $commit_
     [dict keys $shared_registers]]
 puts "commit registers: $count"
 
-# The reset synchroniser stands at the middle of the core's height just east of the crossbar
-# bands, near the centre, as the root of the reset tree, so that the synchronised reset reaches
-# every flop within one core period. The raw input has the same period from its pin.
+# The reset synchroniser stands near the centre, just east of the crossbar bands, as the root of
+# the reset tree, so that the synchronised reset reaches every flop within one core period. The
+# raw input has the same period from its pin on the east edge, which it missed by up to 0.16 ns
+# at the centre (run 06), while the tree kept over 1 ns. So the synchroniser is moved part of the
+# way toward the pin, and stops west of the schedule column and its read-back strip.
 set reset_port [$block findBTerm core_rst_n]
 set synchroniser {}
 foreach iterm [[$reset_port getNet] getITerms] {
@@ -363,6 +365,12 @@ foreach iterm [[$reset_port getNet] getITerms] {
 set centre_x [expr {round(($core_margin_x + $core_right) / 2.0 * $dbu)}]
 set centre_x [expr {max($centre_x, $band_x1 + $lanes * $stripe + $lanes / 2 * $gap + round($reset_reach * $dbu))}]
 set centre_y [expr {round(($core_margin_y + $core_top) / 2.0 * $dbu)}]
+set pin_x [expr {round($die_width * $dbu)}]
+set pin_y [expr {round(($core_margin_y + ($clock_pins_bottom + $ahb_pins_bottom) / 2.0) * $dbu)}]
+set centre_x [expr {round($centre_x + $reset_pull * ($pin_x - $centre_x))}]
+set centre_x [expr {min($centre_x, round(($schedule_x - $macro_halo_x - $schedule_read_width \
+    - 2 * $reset_reach) * $dbu))}]
+set centre_y [expr {round($centre_y + $reset_pull * ($pin_y - $centre_y))}]
 set reach [expr {round($reset_reach * $dbu)}]
 set count [add_region reset_synchroniser [expr {$centre_x - $reach}] [expr {$centre_y - $reach}] \
     [expr {$centre_x + $reach}] [expr {$centre_y + $reach}] $synchroniser]

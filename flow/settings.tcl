@@ -57,6 +57,7 @@ set gap_sites 12
 set commit_height 60.0
 set schedule_read_width 60.0
 set reset_reach 60.0
+set reset_pull 0.3
 
 # pins
 set pin_layer_vertical Metal4
