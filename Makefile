@@ -60,7 +60,8 @@ check-grid-em:
 # signoff/pending does not list
 check-route: $(FLOW_BUILD)/final/$(DESIGN).def
 	ROUTE_DEF=$< ROUTE_DRC=$(FLOW_BUILD)/reports/route_check.rpt \
-	    ROUTE_TIMING=$(FLOW_BUILD)/reports/final_timing.txt PENDING=signoff/pending \
+	    ROUTE_TIMING=$(FLOW_BUILD)/reports/final_timing.txt \
+	    ROUTE_LIMITS=$(FLOW_BUILD)/reports/final_limits.txt PENDING=signoff/pending \
 	    openroad -threads 4 -no_splash -exit scripts/check_route.tcl
 
 # a spare load on the clock leaves of the registers that the planned changes touch

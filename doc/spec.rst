@@ -427,8 +427,10 @@ freeze and stand in the flow's floorplan settings.
 The capture banks form a column on the west side and the schedule SRAMs a
 column on the east side. Each column stacks pairs, an R0 macro above an MX
 one, so that both face a shared channel of 79.38 um (21 rows) holding their
-output and address registers, whose free middle rows carry soft placement
-blockages. The bank channels open east into the X1 strip, and
+output and address registers. Each channel, and the strip between the core's
+west edge and the bank column, carries a soft placement blockage, so that
+global placement puts no other cell there. The bank channels open east into
+the X1 strip, and
 the schedule channels open west into the centre. The transmit band lies
 along the north edge and the receive band along the south edge, with the
 cable corridor above the receive band and below both columns. The sequencer,
@@ -450,7 +452,14 @@ The cable corridor keeps the cable bus off the crossbar's horizontal tracks.
 The first cable stage sits in a strip at 0.4 of the width, where the 3.4 ns
 input budget leaves room for the wire from the west pins, and the second at the east edge,
 because the 3.1 ns output budget leaves under 3 ns for clock, flop and wire.
-The alignment loop sits near the centre of the 192 counters.
+The alignment loop sits near the centre of the 192 counters, and its
+broadcast keeps 1.2 ns of setup slack in reserve for the first late change.
+The schedule read-back mux (about 600 cells), which takes 32 of the 640
+bits of an entry to the AHB-Lite read data, stands in a 60 um strip along the
+schedule column's west side, where each channel's read data come out. The
+reset synchronizer stands west of that strip, three tenths of the way from
+the centre toward the reset pin, so that both the raw reset from the pin
+and the synchronized reset to every flop meet one core period.
 
 Clock, power and test
 ---------------------
@@ -460,10 +469,19 @@ sinks. The cells allow a fanout of 8, and the spare sink lets an ECO flop
 join a leaf. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper
 ``tdm_clock_gate``, with the test enable on ``scan_en``. The fabric clock has
 its own small tree in the AHB corner. The targets are 150 ps of register
-skew and 1.6 ns of insertion delay at the slow corner. An SRAM's clock pin
-hangs one buffer above its leaf where that buffer has a spare load and
-stands within 150 um, so that the SRAM is clocked before the registers
-around it.
+skew and 1.6 ns of insertion delay at the slow corner. The east clock pin
+lies 4.9 mm from the farthest register, which at the slow corner's 0.35 ns a
+millimetre of trunk sets a floor of about 1.9 ns. Both targets are listed as
+open. An SRAM's clock pin hangs one buffer above its leaf where that buffer
+has a spare load and stands within 150 um, and a leaf that drives only SRAM
+clock pins takes its clock one level higher where it can, so that the SRAM
+is clocked before the registers around it. The 1,408 registers that take
+the SRAMs' read data get their clock through one more buffer than their
+leaf, because the read takes 5.3 ns of the 6.25 ns period at the slow
+corner.
+
+Constants come from tie cells placed among their loads, at most 8 loads a
+tie within 30 um, and no constant net is buffered.
 
 The grid has Metal1 rails, vertical TopMetal1 straps joined to every rail
 they cross by stacked vias, and horizontal Metal5 straps over the macro

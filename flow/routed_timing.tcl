@@ -29,6 +29,12 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 global_route -start_incremental
+
+# Slew and capacitance are repaired again on the extracted wires, because the estimate before
+# routing left three cable input buffers up to 7% over their 300 fF limit (run 08). The margin
+# covers the 1% by which sign-off's extraction differs from the flow's.
+set routed_limit_margin 5
+repair_design -slew_margin $routed_limit_margin -cap_margin $routed_limit_margin
 repair_timing -setup -setup_margin $routed_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement

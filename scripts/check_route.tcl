@@ -1,5 +1,5 @@
-# ROUTE_DEF=x.def ROUTE_DRC=route_check.rpt ROUTE_TIMING=final_timing.txt PENDING=signoff/pending \
-#     openroad -exit scripts/check_route.tcl
+# ROUTE_DEF=x.def ROUTE_DRC=route_check.rpt ROUTE_TIMING=final_timing.txt \
+#     ROUTE_LIMITS=final_limits.txt PENDING=signoff/pending openroad -exit scripts/check_route.tcl
 # Exit 1 on a miss, 2 when the check cannot run.
 
 proc cannot_run {message} {
@@ -7,7 +7,7 @@ proc cannot_run {message} {
     exit 2
 }
 
-foreach name {ROUTE_DEF ROUTE_DRC ROUTE_TIMING PENDING} {
+foreach name {ROUTE_DEF ROUTE_DRC ROUTE_TIMING ROUTE_LIMITS PENDING} {
     if {![info exists ::env($name)]} {
         cannot_run "$name is not set"
     }
@@ -155,6 +155,20 @@ foreach {figure key} {setup_slow_wns piddock_tdm:slack:setup hold_fast_wns piddo
     if {$value < 0 && ![listed $key]} {
         miss "$figure is $value ns, and signoff/pending lists no $key"
     }
+}
+
+# slew, capacitance and fanout limits
+# The timer's report of violators names each failing pin on a line of its own.
+set channel [open $::env(ROUTE_LIMITS)]
+set limits [read $channel]
+close $channel
+if {![regexp {max (slew|capacitance|fanout)|^\s*$} $limits]} {
+    cannot_run "$::env(ROUTE_LIMITS) is not a report of limit violators"
+}
+set violators [regexp -all -line {\(VIOLATED\)$} $limits]
+puts "limit violators: $violators"
+if {$violators > 0 && ![listed piddock_tdm:electrical]} {
+    miss "$violators pins break a slew, capacitance or fanout limit, and signoff/pending lists none"
 }
 
 if {$misses > 0} {
