@@ -7,6 +7,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/eco.mk
 include tools/checks.mk
 
 SIGNOFF_CONFIG := signoff/piddock_tdm.toml
@@ -42,12 +43,42 @@ bench-sim:
 early: $(FLOW_BUILD)/6_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/6_place.def --out build/signoff-early
 
-# everything to GDS, one whole sign-off run and the project's own checks
+# everything to GDS, one whole sign-off run of each revision and the project's own checks
+# Every step runs even when one before it fails, and the target fails at the end if any did.
 signoff:
-	$(MAKE) gds power-sources
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full
-	$(MAKE) check-floorplan check-route check-scan check-four-state check-utilization
-	$(MAKE) check-clocks check-grid-em check-leaves equiv-final
+	@status=0; \
+	$(MAKE) gds power-sources || exit 1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full || status=1; \
+	$(MAKE) -k check-floorplan check-route check-scan check-four-state check-utilization \
+	    check-clocks check-grid-em check-leaves equiv-final || status=1; \
+	for revision in 1 2; do \
+	    $(MAKE) eco$$revision eco-frozen N=$$revision || { status=1; break; }; \
+	    signoff run signoff/$(DESIGN)_eco$$revision.toml --out build/signoff-eco$$revision || status=1; \
+	    $(MAKE) -k eco-checks eco-equiv N=$$revision || status=1; \
+	done; \
+	exit $$status
+
+# frozen table and figure goals of a late change's sign-off configuration (generated)
+ECO_START_DEF = $(if $(filter 1,$(N)),$(FLOW_BUILD),build/eco$(shell expr $(N) - 1)/flow)/final/$(DESIGN).def
+.PHONY: eco-frozen eco-checks
+eco-frozen:
+	python3 scripts/eco_frozen.py $(ECO_START_DEF) build/eco$(N)/flow/final/$(DESIGN).def $(N) \
+	    signoff/$(DESIGN)_eco$(N).frozen.toml
+
+# own checks of a late change's revision
+eco-checks:
+	SIMULATOR="$(CHECK_SIMULATOR)" scripts/scan_shift_sim -out $(CHECKS_BUILD)/eco$(N)/scan_shift \
+	    build/eco$(N)/flow/final/$(DESIGN).def build/eco$(N)/flow/scan_chains.txt
+	SIMULATOR="$(CHECK_SIMULATOR)" scripts/four_state_sim -out $(CHECKS_BUILD)/eco$(N)/four_state \
+	    build/eco$(N)/synth/$(DESIGN).v
+	CHECK_DEF=build/eco$(N)/flow/final/$(DESIGN).def openroad -threads 4 -no_splash -exit \
+	    scripts/check_floorplan.tcl > $(CHECKS_BUILD)/eco$(N)/check_floorplan.log 2>&1 \
+	    || { grep -v "^\\[INFO" $(CHECKS_BUILD)/eco$(N)/check_floorplan.log | tail -20; exit 1; }
+	@tail -1 $(CHECKS_BUILD)/eco$(N)/check_floorplan.log
+	LEAF_DEF=build/eco$(N)/flow/final/$(DESIGN).def openroad -threads 4 -no_splash -exit scripts/leaf_spares.tcl
+	$(MAKE) check-clocks CLOCK_LAYOUT=build/eco$(N)/flow/11_change.odb \
+	    CLOCK_SPEF_SLOW=build/eco$(N)/flow/final/$(DESIGN)_slow.spef \
+	    CLOCK_SPEF_FAST=build/eco$(N)/flow/final/$(DESIGN)_fast.spef
 
 # current density of every grid wire and via, from sign-off's power-grid currents
 check-grid-em:
