@@ -294,9 +294,8 @@ written by ``make power-sources``).
 The block is held to a static drop of 2% on each rail, measured from these
 crossings. The drops of the levels add, so the chip's share of its rail
 budget is what remains after the block's measured drop. The first whole
-sign-off (run 04, run-03 layout) measured 0.13% on ``VDD`` and 0.08% on
-``VSS`` at 142.9 mW. The drop and the supply current of each delivered
-revision are to be filled from the sign-off run. A chip grid with fewer or
+sign-off of the base revision (run 12, run-11 layout) measured 0.179% on
+``VDD`` and 0.052% on ``VSS`` at 148.2 mW on the sign-off workload. A chip grid with fewer or
 sparser crossings than the table gives must be analysed again with the
 block's current map.
 
@@ -379,8 +378,11 @@ Revisions
      - the alignment hold, and a transmit slot whose valid bit is clear
        keeps the pin's previous bit instead of sending 0
 
-The changes are made on the base revision's routed database and add or move
-at most 1% of the instances. Pins, clock tree, macros and grid stay as in
+The changes are made on the base revision's routed database. The first adds
+or moves well under 1% of the instances (37 cells added, 21 removed). The
+second, as made by the late change stage, replaces 4,488 gates of the
+transmit read-out with 7,713, over its 1% limit, and ``eco2`` is not signed
+off (``doc/closure.rst``). Pins, clock tree, macros and grid stay as in
 the base revision, so the LEF pins and the power feed are the same in all
 three. Obstructions, netlist, parasitics, timing models and the reference
 registers of the SDC follow each revision's routing, so a revision's views

@@ -294,7 +294,7 @@
 +    clear_sticky(SYNC_SLIP | COMMIT_LOST);
 +    wait_periods(2);
 +
-+    // skip held, kept through a frame_sync off the grid; the board is then one slot late
++    // skip held and kept through a frame_sync off the grid, then the board one slot late
 +    wait_fc(0);
 +    place_syncs(SLOTS + 1, SLOTS + 8, SLOTS + 11);
 +    wait_periods(3);

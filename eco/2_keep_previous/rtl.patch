@@ -8,23 +8,21 @@
  
      genvar pin;
      generate
-@@ -164,19 +165,29 @@
-             wire [63:0] bit_1 = {{(64-SLOTS){1'b0}}, stored_bit[(PINS + pin)*SLOTS +: SLOTS]};
+@@ -165,18 +166,30 @@
              wire [63:0] valid_0 = {{(64-SLOTS){1'b0}}, stored_valid[pin*SLOTS +: SLOTS]};
              wire [63:0] valid_1 = {{(64-SLOTS){1'b0}}, stored_valid[(PINS + pin)*SLOTS +: SLOTS]};
--            wire [1:0] slot_out = {valid_1[count] & bit_1[count], valid_0[count] & bit_0[count]};
-+            wire [1:0] slot_out = {bit_1[count], bit_0[count]};
+             wire [1:0] slot_out = {valid_1[count] & bit_1[count], valid_0[count] & bit_0[count]};
 +            wire [1:0] slot_valid = {valid_1[count], valid_0[count]};
  
--            // the reading half selects last, so that it drives 192 loads instead of 6,144
-+            // the reading half selects last, so that it drives 384 loads instead of 12,288
+             // the reading half selects last, so that it drives 192 loads instead of 6,144
              assign pin_out[pin] = slot_out[reading_half];
 +            assign pin_valid[pin] = slot_valid[reading_half];
          end
      endgenerate
  
--    // output register
-+    // output register, a pin holds its bit in an invalid slot
+     // output register
++    // A pin holds its bit in an invalid slot. The base revision's data term is kept as it is, and
++    // the slot's valid bit only gates the load, so that the change adds logic beside it.
 +    wire [PINS-1:0] pin_load = {PINS{strobe_q}} & (pin_valid | {PINS{~tx_live}});
 +
 +    integer index;
