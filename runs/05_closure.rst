@@ -53,8 +53,8 @@ capacitance times 1.12, the fast one times 0.88.
      - +0.004, capture read of bank 7
      - +0.102
 
-Every run routed with 0 router violations. Run 08 is the layout of the base
-revision's sign-off run (run 09).
+Every run routed with 0 router violations. Run 08's routed database, repaired
+once more as run 11, is the base revision that run 12 signed off.
 
 Well rules at the SRAM edges
 ----------------------------
@@ -244,8 +244,47 @@ no part: the clock report sets them to 1.0. Since run 08, the 1,408 read
 registers, which take their clock one buffer late on purpose, also count in
 the report's skew.
 
+Sign-off
+--------
+
+Run 09, the whole sign-off of the run-08 layout, passed slack in every mode
+and corner (+0.008 ns) and failed electrical on three cable input buffers
+(``sg13g2_buf_1``) that drive the long wire to the first cable stage: 320.6,
+306.8 and 301.5 fF against 300 fF at the slow corner. The flow's own report of
+violators had shown two of them, and nothing read it. The run was then stopped
+by the machine running out of memory, with layout jobs beside it, before DRC,
+LVS and the record. Run 10 tried ``sg13g2_buf_1`` as the read clock delay and
+was worse (-0.012 ns, 314 gcells), so it was dropped.
+
+Run 11 repaired run 08's routed database again with ``repair_design`` on the
+corner parasitics (5% margin on slew and capacitance: 6 cells resized, 2
+buffers), and the route check now fails on any limit violator. Run 12, the
+whole sign-off of run 11 with nothing else running, ended SIGNOFF PASS
+(``excerpts/12_signoff_base.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 12)
+     - value
+   * - setup, hold (worst mode and corner)
+     - +0.008 ns (func, slow), +0.094 ns (func, fast)
+   * - register skew, clock latency (sign-off's figures)
+     - 393 ps, 2.30 ns
+   * - port skew
+     - 171 ps
+   * - power, static IR drop
+     - 148.2 mW, 0.179% (VDD), 0.052% (VSS)
+   * - router violations, DRC, LVS
+     - 0, clean, clean
+   * - utilization, placed cells
+     - 60.7%, 155,358
+
 Not run or not checked
 ----------------------
 
-The clock tree attempts were not routed. The flow's figures stand for
-sign-off's only as far as the two extractions agree; run 09 gives sign-off's.
+The clock tree attempts were not routed. The own checks of the base were run
+on run 06a's layout (scan shift, four-state, utilization: pass; clock report:
+the two listed misses) and on run 11 (route check: pass); the grid current
+density check and the equivalence of the routed netlist were not run again
+on run 11.

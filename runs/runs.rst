@@ -58,8 +58,129 @@ Runs
      - 542 gcells
      - 0
      - 2,810,157
+   * - 05
+     - 2a87e3e
+     - final views
+     - -0.088
+     - -2.563
+     - +0.094 (fast)
+     - 194 gcells
+     - 0
+     - 2,843,698
+   * - 06a
+     - b45bdfa
+     - final views
+     - -0.023
+     - -0.088
+     - +0.099 (fast)
+     - 186 gcells
+     - 0
+     - 2,854,699
+   * - 06b
+     - b45bdfa, routability-driven placement
+     - placement (identical, stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 06c
+     - b45bdfa, density 0.56
+     - global route
+     - -0.368 (tree stage)
+     -
+     -
+     - 284 gcells
+     -
+     -
+   * - 07
+     - 2d47e9c without the schedule read delay
+     - final views
+     - -0.062
+     - -1.617
+     - +0.097 (fast)
+     - 173 gcells
+     - 0
+     - 2,847,928
+   * - 08
+     - 2d47e9c
+     - final views
+     - +0.004
+     - 0
+     - +0.102 (fast)
+     - 189 gcells
+     - 0
+     - 2,846,115
+   * - 09
+     - 2d47e9c
+     - whole sign-off of run 08, stopped by lack of memory after slack and electrical
+     - +0.008 (sign-off)
+     -
+     -
+     -
+     -
+     - electrical failed: 3 input buffers over 300 fF
+   * - 10
+     - 2d47e9c, sg13g2_buf_1 read clock delay
+     - final views
+     - -0.012
+     - -0.012
+     - +0.049 (fast)
+     - 314 gcells
+     - 0
+     - 2,849,401
+   * - 11
+     - 3c1860d
+     - final views (routed repair of run 08 with slew and capacitance)
+     - +0.004
+     - 0
+     - +0.096 (fast)
+     - 189 gcells (run 08)
+     - 0
+     - 2,846,137
+   * - 12
+     - 3c1860d
+     - whole sign-off of run 11: SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.094
+     - 189 gcells (run 08)
+     - 0
+     - 2,846,137
+   * - 13
+     - b2b9fcf
+     - late change eco1 on run 11, final views
+     - +0.004
+     - 0
+     - +0.096 (fast)
+     -
+     - 0
+     -
+   * - 14
+     - b2b9fcf
+     - whole sign-off of eco1, stopped by lack of memory after frozen and power; run again
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 15
+     - 8c6175c
+     - late change eco2 on run 13, final views; over the 1% limit
+     - +0.004
+     - 0
+     - +0.092 (fast)
+     -
+     - 0
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
 slow corner) for runs 04 and 04a. Hold for run 03 is the fast corner with
 extracted parasitics. Run 01's slack is the synthesis estimate at 32 slots.
+From run 05 on, the flow times both corners as sign-off does, and the
+figures are the flow's final timing unless a run is a sign-off run. Runs 05
+to 12 are recorded in ``05_closure.rst``, runs 13 to 15 in
+``06_late_changes.rst``.
