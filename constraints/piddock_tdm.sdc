@@ -132,7 +132,7 @@ if {$sdc_mode eq "flow"} {
 
 # The alignment loop's broadcast to the ratio counters keeps 1.2 ns of its period in reserve
 # for the first late change, which adds about two gate levels to it. Synthesis and layout time
-# it against the period less the reserve. The late change's own stage sets the reserve to 0.
+# it against the period less the reserve. A caller may set align_reserve first to change it.
 if {![info exists align_reserve]} {
     set align_reserve 1.2
 }
