@@ -285,6 +285,8 @@ Not run or not checked
 
 The clock tree attempts were not routed. The own checks of the base were run
 on run 06a's layout (scan shift, four-state, utilization: pass; clock report:
-the two listed misses) and on run 11 (route check: pass); the grid current
-density check and the equivalence of the routed netlist were not run again
-on run 11.
+the two listed misses) and on run 11 (route check: pass; grid current density from run 12's currents:
+pass, at most 29.2% of the limit on a Metal1 rail; equivalence of the routed
+netlist with the RTL: pass). The floorplan and scan check, the scan shift and
+the four-state simulation were not run again on run 11, whose placement is
+run 07's.
