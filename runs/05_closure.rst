@@ -287,6 +287,7 @@ The clock tree attempts were not routed. The own checks of the base were run
 on run 06a's layout (scan shift, four-state, utilization: pass; clock report:
 the two listed misses) and on run 11 (route check: pass; grid current density from run 12's currents:
 pass, at most 29.2% of the limit on a Metal1 rail; equivalence of the routed
-netlist with the RTL: pass). The floorplan and scan check, the scan shift and
-the four-state simulation were not run again on run 11, whose placement is
-run 07's.
+netlist with the RTL: pass; scan shift through all 48 chains and the
+four-state simulation: pass; floorplan and scan targets on its placement,
+which is run 07's: all met). The utilization check was not run again on
+run 11.
