@@ -4,6 +4,7 @@ SYNTH := gatesyn
 PNR := laypnr -threads $(THREADS) -no_splash -exit
 export FLOW_HOOK := tools/pnr_hook.tcl
 SIM := poppy
+BENCH_SIMULATOR ?= $(SIM) sim
 EQUIV := eqcheck
 
 DESIGN := piddock_tdm
