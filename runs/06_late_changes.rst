@@ -72,5 +72,7 @@ and the patch stage replaced 4,488 gates with 7,713. That is five times the
 1% limit, and the stage's own limit check failed. The revision is routed and
 timed, and listed as open in ``signoff/pending``.
 
-Not run: a hand-written netlist patch of eco2 that taps the existing valid
-multiplexers, if synthesis kept them apart from the data multiplexers.
+Not run: an equivalence check of run 15's patched netlist against its RTL,
+its own checks, and a hand-written netlist patch of eco2 that taps the
+existing valid multiplexers, if synthesis kept them apart from the data
+multiplexers.
