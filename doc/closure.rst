@@ -53,7 +53,7 @@ ECO revisions
      - ``eco1`` (run 13, commit b2b9fcf)
      - ``eco2`` (run 15, commit 8c6175c)
    * - sign-off
-     - whole sign-off run 16 under way when this was written
+     - SIGNOFF PASS (run 16, whole sign-off)
      - not signed off: over the 1% limit of frozen figures
    * - setup slack, TNS (flow's final timing, func, slow)
      - +0.004 ns, 0

@@ -52,6 +52,10 @@ chain of their nearest neighbour, and swept 28 dead gates. Repair restored
 setup from -0.892 ns. The first change spent 0.51 ns of the broadcast's
 1.2 ns reserve.
 
+Run 16, the whole sign-off of run 13 with nothing else running, ended
+SIGNOFF PASS (``excerpts/16_signoff_eco1.txt``); run 14, the first try, was
+stopped when the machine ran out of memory with other jobs beside it.
+
 Own checks on eco1: the scan shift simulation passed through all 48 chains
 with 25,100 flops (the two new ones included), the four-state simulation
 passed, every leaf of the loop and the lane registers still has a spare load

@@ -175,6 +175,15 @@ Runs
      -
      - 0
      -
+   * - 16
+     - b2b9fcf
+     - whole sign-off of eco1 (run 13): SIGNOFF PASS
+     - +0.004 (flow)
+     - 0
+     - +0.096 (flow)
+     -
+     - 0
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the

@@ -16,3 +16,20 @@ piddock_tdm,setup_slack_ns,0.008316
 piddock_tdm,synth_cells,120283
 piddock_tdm,timed_endpoints,171973
 piddock_tdm,wire_length_um,1.34921e+07
+piddock_tdm_eco1,bench_rx_bits_per_cycle,48
+piddock_tdm_eco1,bench_steady_end_ns,157262
+piddock_tdm_eco1,bench_steady_start_ns,147512
+piddock_tdm_eco1,bench_tx_bits_per_cycle,48
+piddock_tdm_eco1,cell_area_um2,2.84635e+06
+piddock_tdm_eco1,core_area_um2,7.22081e+06
+piddock_tdm_eco1,die_area_um2,7.33829e+06
+piddock_tdm_eco1,excepted_endpoints,522
+piddock_tdm_eco1,exceptions,12
+piddock_tdm_eco1,hold_slack_ns,0.094065
+piddock_tdm_eco1,max_delays_ns,6.25
+piddock_tdm_eco1,period_ns,6.25
+piddock_tdm_eco1,power_mw,148.198
+piddock_tdm_eco1,setup_slack_ns,0.008316
+piddock_tdm_eco1,synth_cells,120391
+piddock_tdm_eco1,timed_endpoints,171988
+piddock_tdm_eco1,wire_length_um,1.34929e+07
