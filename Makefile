@@ -45,15 +45,21 @@ early: $(FLOW_BUILD)/6_place.def
 
 # everything to GDS, one whole sign-off run of each revision and the project's own checks
 # Every step runs even when one before it fails, and the target fails at the end if any did.
+# A revision whose change is over its cell limit is still signed off (its goals then fail), so
+# that it can be delivered from its routed database. RELEASE=1 applies the release bars to each
+# sign-off run, under which an open item fails.
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
 signoff:
 	@status=0; \
 	$(MAKE) gds power-sources || exit 1; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff-full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out build/signoff-full || status=1; \
 	$(MAKE) -k check-floorplan check-route check-scan check-four-state check-utilization \
 	    check-clocks check-grid-em check-leaves equiv-final || status=1; \
 	for revision in 1 2; do \
-	    $(MAKE) eco$$revision eco-frozen N=$$revision || { status=1; break; }; \
-	    signoff run signoff/$(DESIGN)_eco$$revision.toml --out build/signoff-eco$$revision || status=1; \
+	    $(MAKE) build/eco$$revision/flow/final/$(DESIGN).gds eco-frozen N=$$revision || { status=1; break; }; \
+	    $(MAKE) eco$$revision-limits || status=1; \
+	    signoff run signoff/$(DESIGN)_eco$$revision.toml $(SIGNOFF_FLAGS) \
+	        --out build/signoff-eco$$revision || status=1; \
 	    $(MAKE) -k eco-checks eco-equiv N=$$revision || status=1; \
 	done; \
 	exit $$status
