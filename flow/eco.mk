@@ -33,17 +33,30 @@ build/eco$(1)/synth/$$(DESIGN).v: eco$(1)-sources FORCE
 
 eco$(1)-synth: build/eco$(1)/synth/$$(DESIGN).v
 
+# A change with a netlist script (eco/N_*/netlist.py) is copied from the netlist that the script
+# writes from the revision before's, so that logic it leaves alone stays as it is; the others are
+# copied from the synthesized patched RTL. Both are proved against the patched RTL afterwards.
+ECO$(1)_NETLIST_SCRIPT := $$(wildcard eco/$(1)_*/netlist.py)
+ECO$(1)_NEW_NETLIST := $$(if $$(ECO$(1)_NETLIST_SCRIPT),build/eco$(1)/netlist/$$(DESIGN).v,build/eco$(1)/synth/$$(DESIGN).v)
+
+build/eco$(1)/netlist/$$(DESIGN).v: $$(ECO$(1)_NETLIST_SCRIPT) $(3)/$$(DESIGN).v FORCE
+	@mkdir -p build/eco$(1)/netlist
+	python3 $$(ECO$(1)_NETLIST_SCRIPT) $(3)/$$(DESIGN).v $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
 # functional patch, placement, routing and repair
 build/eco$(1)/flow/stamps/eco_change: flow/eco_change.tcl flow/corners.tcl $$(SETTINGS) \
     scripts/eco_cones.py $(2) $(3)/$$(DESIGN).v $(4) build/eco$(1)/synth/$$(DESIGN).v \
+    $$(ECO$(1)_NEW_NETLIST) \
     constraints/piddock_tdm.sdc $$(FLOW_HOOK) FORCE
 	$$(stamp)
 
 build/eco$(1)/flow/11_change.odb build/eco$(1)/flow/scan_chains.txt &: build/eco$(1)/flow/stamps/eco_change
 	@mkdir -p build/eco$(1)/flow/logs
 	FLOW_BUILD=build/eco$(1)/flow ECO_REVISION=$(1) ECO_PREFIX=eco$(1)_ ECO_START_DB=$(2) \
-	    ECO_OLD_NETLIST=$(3)/$$(DESIGN).v ECO_NEW_NETLIST=build/eco$(1)/synth/$$(DESIGN).v \
+	    ECO_OLD_NETLIST=$(3)/$$(DESIGN).v ECO_NEW_NETLIST=$$(ECO$(1)_NEW_NETLIST) \
 	    ECO_START_CHAINS=$(4) ECO_SYNCHRONISERS=build/eco$(1)/synth/synchronisers.txt \
+	    ECO_REWIRE_ONLY=$$(if $$(ECO$(1)_NETLIST_SCRIPT),1,0) \
 	    $$(PNR) -log build/eco$(1)/flow/logs/eco_change.log flow/eco_change.tcl > /dev/null \
 	    || { tail -20 build/eco$(1)/flow/logs/eco_change.log; exit 1; }
 	@cat build/eco$(1)/flow/reports/eco_summary.txt

@@ -875,6 +875,9 @@ def main():
     parser.add_argument("--scan-ports", default=r"scan_out\[")
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rewire-only", action="store_true",
+                        help="leave out the rounds that give database nets new drivers: the new netlist names"
+                             " its new logic exactly, so only the end pins that differ are rewired")
     parser.add_argument("--verbose", action="store_true")
     options = parser.parse_args()
 
@@ -1004,7 +1007,7 @@ def main():
                     for pin, net in pins.items() if pin not in masters[database.cells[name]].outputs
                     and pin not in new.pins[new_registers[register_key(name)]]]
     redriven = 0
-    while True:
+    while not options.rewire_only:
         wrong = [(there[1], new_ends[end][pin][1], end, pin) for end, pin, there in wrong_pins(database_model)
                  if there[1] is not None]
         if not wrong:
@@ -1124,8 +1127,12 @@ def main():
     # the other end pins get new inputs
     rewired = 0
     for end, pin, (name, net) in wrong_pins(database_model):
-        target = patch.realize(new_ends[end][pin][1], anchor=database.places.get(name, anchors.get(name)))
-        # A buffer that feeds the end alone, such as a hold buffer, stays in front of it.
+        anchor = database.places.get(name, anchors.get(name))
+        source = new_ends[end][pin][1]
+        # A buffer that feeds the end alone, such as a hold buffer, stays in front of it. The new
+        # logic then drives the first such buffer, and reads no net behind it, which would close
+        # a loop.
+        behind = set()
         while net is not None:
             driver = database.drivers.get(net)
             if driver is None or driver[0] is None or len(database.loads[net]) != 1:
@@ -1133,8 +1140,10 @@ def main():
             master = masters[database.cells[driver[0]]]
             if master.kind != "buffer":
                 break
+            behind.add(net)
             name, pin = driver[0], master.inputs[0]
             net = database.pins[name][pin]
+        target = patch.realize(source, avoid=frozenset(behind), anchor=anchor)
         if name is None:
             patch.add("port", pin, target)
             database.outputs[pin] = target
