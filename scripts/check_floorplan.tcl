@@ -279,17 +279,26 @@ foreach bterm [$block getBTerms] {
 if {![regexp {^Metal[1-5]-Metal([1-5])$} $signal_layers]} {
     miss "signal layers $signal_layers reach beyond Metal5"
 }
+# A routed layout's wires are read path by path; a via's shape names the layer it lands on.
+set path_itr [odb::dbWirePathItr]
+set wire_path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL"} {
         continue
     }
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            continue
+    set layers {}
+    $path_itr begin $wire
+    while {[$path_itr getNextPath $wire_path]} {
+        lappend layers [[$wire_path cget -layer] getName]
+        while {[$path_itr getNextShape $path_shape]} {
+            lappend layers [[$path_shape cget -layer] getName]
         }
-        if {[[$shape getTechLayer] getName] ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
-            miss "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+    }
+    foreach layer [lsort -unique $layers] {
+        if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
+            miss "net [$net getName] is routed on $layer"
             break
         }
     }
