@@ -5,12 +5,14 @@ REVISION ?= base
 ifeq ($(filter base eco1 eco2,$(REVISION)),)
 $(error REVISION must be base, eco1 or eco2)
 endif
+# a late change's routed database is its stage's output
 ifeq ($(REVISION),base)
 LAYOUT_DIR ?= build/flow
+LAYOUT_DB ?= $(LAYOUT_DIR)/$(notdir $(ROUTED_DB))
 else
 LAYOUT_DIR ?= build/$(REVISION)/flow
+LAYOUT_DB ?= $(LAYOUT_DIR)/11_change.odb
 endif
-LAYOUT_DB ?= $(LAYOUT_DIR)/$(notdir $(ROUTED_DB))
 LAYOUT_FINAL = $(LAYOUT_DIR)/final/$(DESIGN)
 
 VIEWS_DIR := build/views/$(REVISION)
