@@ -137,7 +137,37 @@
    // a point from which a register access finishes before the next boundary
    function automatic bit quiet();
      if (model.locked)
-@@ -1953,6 +1982,208 @@
+@@ -1472,16 +1501,26 @@
+     end
+     expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
+ 
+-    // ratios 1 to 3 and a frame_sync three slots late step every transmit counter back from 0, and
+-    // all-ones data makes a wrong slot send 0
++    // ratios 1 to 3 and a frame_sync three slots late step every transmit counter back, in three
++    // frames. An invalid slot holds the pin here, so slot ratio - 1 sends 0 from a bank code past
++    // the last bank while every other slot sends 1. One tx_strobe dropped in the first frame leaves
++    // slot 0 on the pins, and none in the second leaves each counter at 0 when it steps back.
+     board_ones = 1;
+     stop_run();
+-    for (int p = 0; p < pins; p++)
++    for (int p = 0; p < pins; p++) begin
+       write_reg(16'(TX_RATIO + 4 * p), 1 + p % 3);
++      if (p % 3 != 0)
++        image[0][2 * (p % 3) + p % 2][11 * (p / 2) + 6 +: 4] = 4'(BANKS + p % 4);
++    end
++    load_page(0, 0);
+     start_run(0);
+     wait_periods(5);
+     corrections = model.corrections;
+     board_late = 6;
++    wait_held();
++    board_tx_hold = 2;
++    board_mute_from = model.period_id + 1;
++    board_mute_to = model.period_id + 2;
+     wait_periods(5);
+     if (model.corrections != corrections + 3)
+       fail("a frame_sync three slots late did not give three corrections");
+@@ -1953,6 +1992,208 @@
      expect_sticky(0, SYNC_PHASE | SYNC_SLIP | COMMIT_LOST);
    endtask
  
@@ -346,7 +376,7 @@
    // board and bench state at the start of a test
    function automatic void clear_board();
      board_on = 0;
-@@ -1968,6 +2199,9 @@
+@@ -1968,6 +2209,9 @@
      board_tx_frames = 0;
      board_tx_hold = 0;
      board_syncs.delete();
@@ -356,7 +386,7 @@
      for (int p = 0; p < PAGES; p++)
        image_loaded[p] = 0;
    endfunction
-@@ -2048,6 +2282,9 @@
+@@ -2048,6 +2292,9 @@
          "hold_second": test_hold_second();
          "hold_boundary": test_hold_boundary();
          "hold_reset": test_hold_reset();
