@@ -380,9 +380,9 @@ Revisions
 
 The changes are made on the base revision's routed database. The first adds
 or moves well under 1% of the instances (37 cells added, 21 removed). The
-second, as made by the late change stage, replaces 4,488 gates of the
-transmit read-out with 7,713, over its 1% limit, and ``eco2`` is not signed
-off (``doc/closure.rst``). Pins, clock tree, macros and grid stay as in
+second adds 2,727 cells beside the transmit read-out and removes none, over
+its 1% limit of 1,553, so ``eco2`` is not signed off (``doc/closure.rst``);
+its other sign-off checks pass. Pins, clock tree, macros and grid stay as in
 the base revision, so the LEF pins and the power feed are the same in all
 three. Obstructions, netlist, parasitics, timing models and the reference
 registers of the SDC follow each revision's routing, so a revision's views

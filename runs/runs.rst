@@ -184,6 +184,60 @@ Runs
      -
      - 0
      -
+   * - 17
+     - 60223b7, clean clone
+     - ``make signoff RELEASE=1``: base rebuilt to GDS (same DEF as run 11), release sign-off: SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.094
+     - 189 gcells
+     - 0
+     - 2,846,137
+   * - 18
+     - 8cacbcc (before commit), scratch, 4 threads
+     - eco2 written as a netlist, on eco1: first try fails sign-off's rtl check (reading half complemented), second passes rtl and equiv
+     - +0.004 (flow)
+     - 0
+     - +0.090 (flow)
+     -
+     - 0
+     -
+   * - 19
+     - 60223b7, clean clone
+     - eco1 stage (same DEF as run 13) and release sign-off: SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.094
+     -
+     - 0
+     - 2,846,349
+   * - 20
+     - 8cacbcc, clean clone
+     - eco2 netlist change on run 19 (2,727 cells added), release sign-off: SIGNOFF FAIL on the cells-added goal, the record and a stale pending row
+     - +0.008
+     - 0
+     - +0.097
+     -
+     - 0
+     - 2,918,528
+   * - 21
+     - d8d807e, clean clone
+     - whole sign-off of eco2 with --record, stopped by lack of memory after power (bench runs beside it)
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 22
+     - dbd20b0, clean clone
+     - whole sign-off of eco2 with --record and the bench of dbd20b0
+     -
+     -
+     -
+     -
+     -
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -191,5 +245,6 @@ slow corner) for runs 04 and 04a. Hold for run 03 is the fast corner with
 extracted parasitics. Run 01's slack is the synthesis estimate at 32 slots.
 From run 05 on, the flow times both corners as sign-off does, and the
 figures are the flow's final timing unless a run is a sign-off run. Runs 05
-to 12 are recorded in ``05_closure.rst``, runs 13 to 15 in
-``06_late_changes.rst``.
+to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18 and 20 in
+``06_late_changes.rst``, and runs 17 to 22 (the rebuild from a clean clone
+and the release runs) in ``07_release.rst``.
