@@ -58,7 +58,7 @@ Both were made in the same clean clone after the base (``runs/07_release.rst``).
      - ``eco2`` (runs 20 and 22, commit 8cacbcc)
    * - sign-off
      - SIGNOFF PASS with the release bars (run 19)
-     - not signed off: cells added over the 1% limit (run 20, with the release bars)
+     - not signed off: cells added over the 1% limit (run 20 with the release bars; run 22: SIGNOFF OPEN, only this goal fails)
    * - setup slack, worst mode and corner, TNS
      - +0.008 ns (func, slow), 0
      - +0.008 ns (func, slow), 0

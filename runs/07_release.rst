@@ -130,8 +130,14 @@ Runs 21 and 22: eco2 with ``--record``
 Run 21, a whole sign-off of eco2 with ``--record`` in the clone at d8d807e,
 was stopped by the machine running out of memory after 30 minutes (power,
 slack, electrical, frozen and gatesim had passed), because bench and
-mutant runs of the second change's bench ran beside it. Run 22 repeats it
-at dbd20b0 with nothing beside it.
+mutant runs of the second change's bench ran beside it. Run 22 repeated it
+at dbd20b0, with the strengthened bench and nothing beside it, and ended
+SIGNOFF OPEN in 49 minutes (``excerpts/22_signoff_eco2_record.txt``): 29
+checks passed, and the only failure is the cells-added goal that
+``signoff/pending`` lists (2,727 against 1,553). Mutants 30 of 30 and
+control 18 of 20, bench 16 of 16, gatesim, equiv, rtl and frozen passed,
+setup +0.008 ns, hold +0.097 ns, power 153.3 mW. Its figures are eco2's rows
+in ``signoff.csv``.
 
 Hand-off views
 --------------

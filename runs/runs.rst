@@ -231,13 +231,13 @@ Runs
      -
    * - 22
      - dbd20b0, clean clone
-     - whole sign-off of eco2 with --record and the bench of dbd20b0
+     - whole sign-off of eco2 with --record and the bench of dbd20b0: SIGNOFF OPEN, only the listed cells-added goal fails
+     - +0.008
+     - 0
+     - +0.097
      -
-     -
-     -
-     -
-     -
-     -
+     - 0
+     - 2,918,528
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
