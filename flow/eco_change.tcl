@@ -168,9 +168,10 @@ set liberty_options {}
 foreach lib $slow_libs {
     lappend liberty_options --liberty $lib
 }
-# A change written as a netlist names its new logic exactly: its end pins are only rewired.
+# A change written as a netlist names its new logic exactly: its end pins are only rewired, and
+# nets of their present cones serve the new logic wherever they agree with it where it is seen.
 if {[info exists ::env(ECO_REWIRE_ONLY)] && $::env(ECO_REWIRE_ONLY) eq "1"} {
-    lappend liberty_options --rewire-only
+    lappend liberty_options --rewire-only --resubstitute
 }
 exec python3 scripts/eco_cones.py --old $::env(ECO_OLD_NETLIST) --new $::env(ECO_NEW_NETLIST) \
     --database $build/eco_start.tsv {*}$liberty_options --prefix $prefix --twins $scan_twins \

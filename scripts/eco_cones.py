@@ -9,6 +9,8 @@ import sys
 WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 SUPPORT_BITS = 256
+# fewest patterns in which a net taken by resubstitution must agree with the new logic
+CARE_PATTERNS = WIDTH // 16
 SEQUENTIAL = ("flop", "latch")
 LEAVES = ("flop", "latch", "macro", "clock_gate")
 
@@ -676,6 +678,14 @@ class Patch:
         self.cells = []
         self.stale = set()
         self.registers = {}
+        # resubstitution: nets of the present cone that a new net may take where it is seen
+        self.resubstitute = False
+        self.scope = ()
+        self.made_values = {}
+        self.made_agreeing = {}
+        self.fallbacks = 0
+        self.resubstituted = 0
+        self.journal = []
         self.index()
 
     def index(self):
@@ -709,6 +719,7 @@ class Patch:
         pins = self.db.pins[cell]
         if pins.get(pin) == net:
             return
+        self.journal.append(("pin", cell, pin, pins.get(pin)))
         if pin in pins:
             self.add("disconnect", cell, pin)
         pins[pin] = net
@@ -716,6 +727,7 @@ class Patch:
 
     def disconnect(self, cell, pin):
         if pin in self.db.pins[cell]:
+            self.journal.append(("pin", cell, pin, self.db.pins[cell][pin]))
             del self.db.pins[cell][pin]
             self.add("disconnect", cell, pin)
 
@@ -739,9 +751,39 @@ class Patch:
 
         return min(found, key=distance)
 
-    def realize(self, net, avoid=frozenset(), onto=None, anchor=None):
+    def value(self, net):
+        """The simulation word of a database net, or of a net that the patch made."""
+        if net in self.made_values:
+            return self.made_values[net]
+        return self.model.values.get(net, 0)
+
+    def agreeing(self, net, care, avoid):
+        """A net of the scope that computes the new netlist's net wherever care is set, as it
+        is or inverted: (net, inverted), or None. Too few patterns in care prove nothing, so
+        such a set finds none."""
+        if bits(care) < CARE_PATTERNS:
+            return None
+        value = self.new_model.values[net]
+        inverse = None
+        for other in self.scope:
+            if other in avoid or other in self.stale or other not in self.model.values:
+                continue
+            driver = self.db.drivers.get(other)
+            if driver is None or driver[0] is None:
+                continue
+            if self.masters[self.db.cells[driver[0]]].kind == "tie":
+                continue
+            difference = (self.model.values[other] ^ value) & care
+            if difference == 0:
+                return other, False
+            if inverse is None and difference == care:
+                inverse = other
+        return (inverse, True) if inverse is not None else None
+
+    def realize(self, net, avoid=frozenset(), onto=None, anchor=None, care=MASK):
         """A database net with the function of a net of the new netlist, near the anchor. With
-        onto, the copied top gate drives that net of the database instead."""
+        onto, the copied top gate drives that net of the database instead. With resubstitution
+        on, the net needs to agree only where care is set, and a net of the scope may serve."""
         new = self.new
         name, pin = new.drivers[net] if net in new.drivers else fail(f"{net} of the new netlist has no driver")
         master = self.masters[new.cells[name]] if name is not None else None
@@ -753,6 +795,26 @@ class Patch:
                 found = self.existing(net, avoid, anchor)
             if found is None and (master is None or master.kind in LEAVES):
                 found = self.leaf(net)
+            if found is None and self.resubstitute and care != MASK:
+                found = self.made_agreeing.get((net, care))
+                if found is None or found in avoid:
+                    found = None
+                    served = self.agreeing(net, care, avoid)
+                    if served is not None:
+                        self.resubstituted += 1
+                        found, inverted = served
+                        if inverted:
+                            source = found
+                            found = self.prefix + net + "_n"
+                            while found in self.model.values or found in self.made_values:
+                                found += "_"
+                            self.add("net", found)
+                            cell = self.new_cell(f"{self.prefix}inverter", self.inverter)
+                            inverter = self.masters[self.inverter]
+                            self.connect(cell, inverter.inputs[0], source)
+                            self.connect(cell, inverter.outputs[0], found)
+                            self.made_values[found] = MASK ^ self.value(source)
+                        self.made_agreeing[(net, care)] = found
             if found is not None:
                 return found
         else:
@@ -762,19 +824,52 @@ class Patch:
             if found is not None:
                 self.move_loads(onto, found)
                 return found
-        inputs = {input_pin: self.realize(source, avoid, anchor=anchor) for input_pin, source in new.pins[name].items()
-                  if input_pin in master.inputs}
+        sources = {input_pin: source for input_pin, source in new.pins[name].items() if input_pin in master.inputs}
+        inputs = None
+        if self.resubstitute:
+            # Each input needs to agree where it decides the gate's output within care. The
+            # inputs are taken one at a time, each with the ones before it as found, and the
+            # gate is then checked as a whole; if it fails, every input is made exact.
+            words = {input_pin: self.new_model.values[source] for input_pin, source in sources.items()}
+            function = master.compiled[pin]
+            point = self.checkpoint()
+            counted = self.resubstituted
+            inputs = {}
+            for input_pin, source in sources.items():
+                low = function(dict(words, **{input_pin: 0}), MASK)
+                high = function(dict(words, **{input_pin: MASK}), MASK)
+                # Where the gate's own care leaves too few patterns, the input takes the
+                # patterns in which it decides the gate alone: a larger set, so a stricter one.
+                seen = care & (low ^ high)
+                if bits(seen) < CARE_PATTERNS:
+                    seen = low ^ high
+                inputs[input_pin] = self.realize(source, avoid, anchor=anchor, care=seen)
+                words[input_pin] = self.value(inputs[input_pin])
+            if (function(words, MASK) ^ self.new_model.values[net]) & care:
+                # what the attempt copied goes again, so that no dead gate is left
+                self.rollback(point)
+                self.resubstituted = counted
+                inputs = None
+                self.fallbacks += 1
+        if inputs is None:
+            inputs = {input_pin: self.realize(source, avoid, anchor=anchor) for input_pin, source in sources.items()}
+        result = master.compiled[pin]({input_pin: self.value(source) for input_pin, source in inputs.items()}, MASK)
         output = onto
         if output is None:
             output = self.prefix + net
-            while output in self.model.values or output in self.made.values():
+            while output in self.model.values or output in self.made.values() or output in self.made_values:
                 output += "_"
             self.add("net", output)
         cell = self.new_cell(self.prefix + name, new.cells[name])
         for input_pin, source in inputs.items():
             self.connect(cell, input_pin, source)
         self.connect(cell, pin, output)
-        self.made[net] = output
+        self.made_values[output] = result
+        # Without resubstitution every copy is taken as exact, as before it was added.
+        if not self.resubstitute or result == self.new_model.values[net]:
+            self.made[net] = output
+        else:
+            self.made_agreeing[(net, care)] = output
         return output
 
     def redrive(self, target, source, avoid):
@@ -830,10 +925,33 @@ class Patch:
             number += 1
             cell = f"{stem}_{number}"
         self.add("cell", cell, master)
+        self.journal.append(("cell", cell))
         self.cells.append(cell)
         self.db.cells[cell] = master
         self.db.pins[cell] = {}
         return cell
+
+    def checkpoint(self):
+        return (len(self.operations), len(self.cells), len(self.journal), dict(self.made), dict(self.made_agreeing),
+                dict(self.made_values))
+
+    def rollback(self, point):
+        """Undoes what the patch did since the checkpoint: cells, connections and the nets made."""
+        operations, cells, journal, made, agreeing, values = point
+        for entry in reversed(self.journal[journal:]):
+            if entry[0] == "cell":
+                del self.db.cells[entry[1]]
+                del self.db.pins[entry[1]]
+            elif entry[1] in self.db.pins:
+                _, cell, pin, before = entry
+                if before is None:
+                    self.db.pins[cell].pop(pin, None)
+                else:
+                    self.db.pins[cell][pin] = before
+        del self.journal[journal:]
+        del self.operations[operations:]
+        del self.cells[cells:]
+        self.made, self.made_agreeing, self.made_values = made, agreeing, values
 
     def move_loads(self, target, net):
         for load, load_pin in list(self.db.loads.get(target, ())):
@@ -878,6 +996,9 @@ def main():
     parser.add_argument("--rewire-only", action="store_true",
                         help="leave out the rounds that give database nets new drivers: the new netlist names"
                              " its new logic exactly, so only the end pins that differ are rewired")
+    parser.add_argument("--resubstitute", action="store_true",
+                        help="let a net of an end's present cone serve a new net wherever the two agree where"
+                             " the new net is seen, and copy only the rest")
     parser.add_argument("--verbose", action="store_true")
     options = parser.parse_args()
 
@@ -945,6 +1066,7 @@ def main():
     # new and removed registers
     patch = Patch(database, masters, database_model, new, new_model, options.prefix)
     patch.registers = database_registers
+    patch.resubstitute = options.resubstitute
     ties = {master.functions[master.outputs[0]]: master.name for master in masters.values() if master.kind == "tie"}
     patch.tie_masters = {0: ties["0"], 1: ties["1"]}
     patch.inverter = min(master.name for master in masters.values() if master.kind == "comb"
@@ -1143,6 +1265,8 @@ def main():
             behind.add(net)
             name, pin = driver[0], master.inputs[0]
             net = database.pins[name][pin]
+        if patch.resubstitute:
+            patch.scope = cone_backward(database, masters, [net]) - behind
         target = patch.realize(source, avoid=frozenset(behind), anchor=anchor)
         if name is None:
             patch.add("port", pin, target)
@@ -1151,6 +1275,9 @@ def main():
             patch.connect(name, pin, target)
         rewired += 1
     summary.append(f"pins_rewired {rewired}")
+    if options.resubstitute:
+        summary.append(f"nets_resubstituted {patch.resubstituted}")
+        summary.append(f"resubstitution_fallbacks {patch.fallbacks}")
     summary.append(f"cells_copied {len(patch.cells)}")
     summary.append(f"registers_new {len(flops)}")
 

@@ -6,19 +6,21 @@ database.
 Synthesis of the patched RTL rebuilds the transmit read-out, so a copy of its cones replaces
 thousands of gates. Here the read-out stays as it is and the change is added beside it:
 
-    pin_valid = selected slot's valid bit: the half that is read, slot = count (0 above SLOTS-1)
-    hold      = strobe_q & tx_live & ~pin_valid
-    D         = hold ? tx_data : D of the revision before
+    valid_h   = valid bit of half h at slot count (0 above SLOTS-1), for each half h
+    pin_valid = valid_h of the half that is read
+    load      = pin_valid | ~tx_live
+    D         = load ? D of the revision before : tx_data
 
 which equals the patched RTL (load when strobe_q & (pin_valid | ~tx_live), then tx_live & bit):
-with strobe_q low both keep the register; with tx_live low both load 0; with tx_live high a
-valid slot loads the bit and an invalid one keeps the register.
+the revision before's D already keeps the register while strobe_q is low and loads tx_live & bit
+when it is high; the new multiplexer keeps it as well in a live slot whose valid bit is clear.
 
-The valid bit is selected by a tree of 4-input multiplexers: the first level takes slots 2k and
-2k+1 of both halves under count[0] and the reading half, the next two levels count[2:1] and
-count[4:3], and count[5] and the slots past SLOTS-1 give 0. Gates whose function the routed
-database already has (a decode term, an inverter of a count bit) are taken from it by the stage.
-The equivalence checker proves the revision's final netlist against the patched RTL.
+Each valid_h is written as a tree over the count: two-way multiplexers under count[5:2], taken
+from the top, and four-way multiplexers under count[1:0] at the slots; a branch wholly above
+SLOTS-1 is 0 and its multiplexer an AND gate. The read-out of the revision before selects each
+half's valid bit already, though in synthesis's own shape: the stage takes those of its nets that
+agree with a branch of the tree wherever the branch is seen, and copies only the rest. The
+equivalence checker proves the revision's final netlist against the patched RTL.
 
 usage: netlist.py PREVIOUS.v OUT.v
 """
@@ -71,7 +73,7 @@ def main():
 
     single = {}
     inverted = {}
-    for stem in ("reading_half", "tx_live", "strobe_q"):
+    for stem in ("reading_half", "tx_live"):
         found = register(r"\\u_tx\." + stem + r"\$\S*")
         if len(found) != 1:
             fail(f"u_tx.{stem}: {len(found)} flops")
@@ -81,8 +83,8 @@ def main():
     for name, _ in list(valid.values()) + list(count.values()) + list(data.values()):
         if complemented(name):
             fail(f"{name} holds its complement, which is not handled")
-    if inverted["tx_live"] or inverted["strobe_q"]:
-        fail("tx_live or strobe_q holds its complement, which is not handled")
+    if inverted["tx_live"]:
+        fail("tx_live holds its complement, which is not handled")
     if not valid or not count or not data:
         fail("transmit registers not found")
 
@@ -95,7 +97,7 @@ def main():
         fail(f"{len(valid)} valid flops for {halves} halves, {slots} slots, {pins} pins")
     if sorted(data) != [(pin,) for pin in range(pins)]:
         fail(f"{len(data)} tx_data flops for {pins} pins")
-    if len(count) != 6 * pins or slots > 32:
+    if len(count) != 6 * pins or slots > 64:
         fail(f"{len(count)} count flops for {pins} pins, or {slots} slots")
 
     # the valid bit of (half, slot, pin), as the RTL numbers lane members: pin 2l + parity
@@ -118,59 +120,51 @@ def main():
         wires.append(f"  wire {name};")
         return name
 
-    live_strobe = wire("keep_live_strobe")
-    cell("sg13g2_and2_1", "keep_live_strobe_and", A=single["strobe_q"], B=single["tx_live"], X=live_strobe)
     reading_half = single["reading_half"]
     for pin in range(pins):
         c = [count[pin, bit][1]["Q"] for bit in range(6)]
         stem = f"keep_p{pin}"
-        # first level: slot 2k + count[0] of the half that is read
-        first = []
-        for k in range((slots + 1) // 2):
-            inputs = []
-            # the register's complement selects the halves the other way round
-            for half in ((1, 0) if inverted["reading_half"] else (0, 1)):
-                for slot in (2 * k, 2 * k + 1):
-                    inputs.append(valid_net.get((half, slot, pin)))
-            if None in inputs:
-                fail(f"pin {pin}: an odd slot count is not handled")
-            net = wire(f"{stem}_t{k}")
-            cell("sg13g2_mux4_1", f"{stem}_t{k}_mux", A0=inputs[0], A1=inputs[1], A2=inputs[2], A3=inputs[3],
-                 S0=c[0], S1=reading_half, X=net)
-            first.append(net)
-        # second level: count[2:1]; a last group of one is gated by count[2:1] == 0
-        second = []
-        for j in range((len(first) + 3) // 4):
-            members_j = first[4 * j:4 * j + 4]
-            net = wire(f"{stem}_g{j}")
-            if len(members_j) == 4:
-                cell("sg13g2_mux4_1", f"{stem}_g{j}_mux", A0=members_j[0], A1=members_j[1], A2=members_j[2],
-                     A3=members_j[3], S0=c[1], S1=c[2], X=net)
-            elif len(members_j) == 1:
-                low = wire(f"{stem}_c21_low")
-                cell("sg13g2_nor2_1", f"{stem}_c21_nor", A=c[1], B=c[2], Y=low)
-                cell("sg13g2_and2_1", f"{stem}_g{j}_and", A=low, B=members_j[0], X=net)
+
+        def tree(half, low, width):
+            """The valid bit of slot low + count[width-1:0] of the half, or None where every
+            slot of the branch lies above SLOTS-1; count bits from width up are left to the
+            branches above."""
+            if low >= slots:
+                return None
+            if width == 2 and low + 3 < slots:
+                net = wire(f"{stem}_h{half}_s{low}_w2")
+                cell("sg13g2_mux4_1", f"{net}_mux", A0=valid_net[half, low, pin], A1=valid_net[half, low + 1, pin],
+                     A2=valid_net[half, low + 2, pin], A3=valid_net[half, low + 3, pin], S0=c[0], S1=c[1], X=net)
+                return net
+            if width == 0:
+                return valid_net[half, low, pin]
+            select = c[width - 1]
+            first = tree(half, low, width - 1)
+            second = tree(half, low + (1 << (width - 1)), width - 1)
+            net = wire(f"{stem}_h{half}_s{low}_w{width}")
+            if second is None:
+                # the upper branch reads 0
+                cell("sg13g2_nor2b_1", f"{net}_and", A=select, B_N=first, Y=net)
             else:
-                fail(f"{slots} slots leave a second-level group of {len(members_j)}")
-            second.append(net)
-        if len(second) != 4:
-            fail(f"{slots} slots give {len(second)} second-level groups, not 4")
-        # third level: count[4:3], then count[5] clear, as slots past SLOTS-1 read 0
-        selected = wire(f"{stem}_y")
-        cell("sg13g2_mux4_1", f"{stem}_y_mux", A0=second[0], A1=second[1], A2=second[2], A3=second[3],
-             S0=c[3], S1=c[4], X=selected)
-        invalid = wire(f"{stem}_invalid")
-        cell("sg13g2_nand2b_1", f"{stem}_invalid_nand", A_N=c[5], B=selected, Y=invalid)
-        hold = wire(f"{stem}_hold")
-        cell("sg13g2_and2_1", f"{stem}_hold_and", A=live_strobe, B=invalid, X=hold)
-        # the register keeps its bit while hold is set
+                cell("sg13g2_mux2_1", f"{net}_mux", A0=first, A1=second, S=select, X=net)
+            return net
+
+        valid_half = [tree(half, 0, 6) for half in (0, 1)]
+        # the register's complement selects the halves the other way round
+        if inverted["reading_half"]:
+            valid_half.reverse()
+        selected = wire(f"{stem}_valid")
+        cell("sg13g2_mux2_1", f"{stem}_valid_mux", A0=valid_half[0], A1=valid_half[1], S=reading_half, X=selected)
+        load = wire(f"{stem}_load")
+        cell("sg13g2_nand2b_1", f"{stem}_load_or", A_N=selected, B=single["tx_live"], Y=load)
+        # the register keeps its bit unless load is set
         name, connections = data[pin,]
         start, end, master, _ = blocks[name]
         block = text[start:end]
         if block.count(".D(") != 1:
             fail(f"{name} has no single D pin")
         new_d = wire(f"{stem}_d")
-        cell("sg13g2_mux2_1", f"{stem}_d_mux", A0=connections["D"], A1=connections["Q"], S=hold, X=new_d)
+        cell("sg13g2_mux2_1", f"{stem}_d_mux", A0=connections["Q"], A1=connections["D"], S=load, X=new_d)
         blocks[name] = (start, end, master, dict(connections, D=new_d))
 
     # rewrite the flops' D pins, from the end of the text backwards so offsets hold
