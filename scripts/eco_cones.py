@@ -765,7 +765,8 @@ class Patch:
             return None
         value = self.new_model.values[net]
         inverse = None
-        for other in self.scope:
+        # The scope is a set, whose order changes from run to run: the first net by name is taken.
+        for other in sorted(self.scope):
             if other in avoid or other in self.stale or other not in self.model.values:
                 continue
             driver = self.db.drivers.get(other)
