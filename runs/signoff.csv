@@ -37,16 +37,16 @@ piddock_tdm_eco2,bench_rx_bits_per_cycle,48
 piddock_tdm_eco2,bench_steady_end_ns,157262
 piddock_tdm_eco2,bench_steady_start_ns,147512
 piddock_tdm_eco2,bench_tx_bits_per_cycle,48
-piddock_tdm_eco2,cell_area_um2,2.91853e+06
+piddock_tdm_eco2,cell_area_um2,2.8565e+06
 piddock_tdm_eco2,core_area_um2,7.22081e+06
 piddock_tdm_eco2,die_area_um2,7.33829e+06
 piddock_tdm_eco2,excepted_endpoints,522
 piddock_tdm_eco2,exceptions,12
-piddock_tdm_eco2,hold_slack_ns,0.096666
+piddock_tdm_eco2,hold_slack_ns,0.094437
 piddock_tdm_eco2,max_delays_ns,6.25
 piddock_tdm_eco2,period_ns,6.25
-piddock_tdm_eco2,power_mw,153.267
-piddock_tdm_eco2,setup_slack_ns,0.008316
+piddock_tdm_eco2,power_mw,148.362
+piddock_tdm_eco2,setup_slack_ns,0.008315
 piddock_tdm_eco2,synth_cells,121844
 piddock_tdm_eco2,timed_endpoints,171988
-piddock_tdm_eco2,wire_length_um,1.4193e+07
+piddock_tdm_eco2,wire_length_um,1.35812e+07
