@@ -49,37 +49,41 @@ ECO revisions
 -------------
 
 Both were made in the same clean clone after the base (``runs/07_release.rst``).
+``eco2`` was made there again with the read-out's own valid selection
+(``runs/06_late_changes.rst``, fourth attempt); its figures below are those
+of run 25 at commit c7274a5, whose layout a build from an empty folder
+repeats (same DEF).
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - ``eco1`` (run 19, commit 60223b7)
-     - ``eco2`` (runs 20 and 22, commit 8cacbcc)
+     - ``eco2`` (run 25, commit c7274a5)
    * - sign-off
      - SIGNOFF PASS with the release bars (run 19)
-     - not signed off: cells added over the 1% limit (run 20 with the release bars; run 22: SIGNOFF OPEN, only this goal fails)
+     - SIGNOFF PASS with the release bars (run 25; the record is run 23's)
    * - setup slack, worst mode and corner, TNS
      - +0.008 ns (func, slow), 0
      - +0.008 ns (func, slow), 0
    * - hold slack, worst mode and corner
      - +0.094 ns (func, fast)
-     - +0.097 ns (func, fast)
+     - +0.094 ns (func, fast)
    * - router violations after the incremental route
      - 0
      - 0
    * - global route
      - incremental on the base's routes, 95 nets rerouted
-     - incremental on eco1's, 10,857 nets rerouted
+     - incremental on eco1's, 2,111 nets rerouted
    * - DRC (main rules), LVS
      - clean, clean
      - clean, clean
    * - static IR drop, power
      - 0.179%, 148.2 mW
-     - 0.179%, 153.3 mW
+     - 0.179%, 148.4 mW
    * - cells added, removed, resized, moved (limit 1,553 each)
      - 37, 21, 5, 1
-     - 2,727, 0, 5, 1
+     - 780, 0, 0, 0
    * - new flops
      - 2, on existing leaves and chains
      - none
@@ -88,30 +92,26 @@ Both were made in the same clean clone after the base (``runs/07_release.rst``).
      - proved (equivalence checker, sign-off's equiv and rtl)
 
 The second change needs the selected slot's valid bit at each of the 96
-transmit pins. Synthesis of the base reads bit and valid through one AND-OR
-tree a pin, so no valid multiplexer exists to tap. The change is written as a
-netlist beside that tree (``eco/2_keep_previous/netlist.py``): a tree of
-4-input multiplexers selects one of the pin's 52 valid bits, and a 2-input
-multiplexer holds the output register, 22 cells a pin. With the buffers that
-repair adds for the reading half and the count bits, that is 2,727 cells,
-against 1,553. Built of the library's multiplexers the selection alone needs
-about 1,632 cells, so the limit cannot be met this way. Two patches of the
-RTL, copied from synthesis, had given 11,283 cells, and 7,713 added with
-4,488 removed. ``eco2`` is delivered from its routed database in this state
-and is listed in ``signoff/pending``.
+transmit pins. The base's read-out already selects each half's valid bit in a
+subtree of its own, in synthesis's shape. The change is written as a netlist
+(``eco/2_keep_previous/netlist.py``): each half's valid bit as a tree over
+the count, the half that is read, ``valid | ~live``, and a 2-input
+multiplexer that loads the output register only then. The patch stage takes
+278 nets of the read-out that agree with that tree wherever it is seen and
+copies the rest, 730 cells; repair adds 50 buffers. Three earlier attempts
+gave 11,283 cells copied, 7,713 added with 4,488 removed (run 15), and 2,727
+added (runs 20 and 22); all four are in ``runs/06_late_changes.rst``.
 
 Open items
 ----------
 
 * The clock tree measures 400.8 ps of register skew and 2.549 ns of insertion
   at the slow corner against the specification's 150 ps and 1.6 ns (run 17,
-  ``scripts/clock_report.tcl``; 376.0 ps and 2.550 ns in ``eco2``). Three
+  ``scripts/clock_report.tcl``; 399.3 ps and 2.549 ns in ``eco2``). Three
   tree attempts missed both. The east clock pin lies 4.9 mm from the
   farthest register, which sets a floor of about 1.9 ns.
 * Global route leaves 189 gcells over capacity, after three attempts. The
   detailed router clears them with no violation.
-* ``eco2`` adds 2,727 cells against the 1% limit of 1,553, after three
-  attempts.
 * Two control mutants of a schedule SRAM's read enable during an AHB-Lite
   write survive, because no port sees that read.
 * The kit's extra DRC rules and the density rules were not run.

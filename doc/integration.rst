@@ -379,10 +379,9 @@ Revisions
        keeps the pin's previous bit instead of sending 0
 
 The changes are made on the base revision's routed database. The first adds
-or moves well under 1% of the instances (37 cells added, 21 removed). The
-second adds 2,727 cells beside the transmit read-out and removes none, over
-its 1% limit of 1,553, so ``eco2`` is not signed off (``doc/closure.rst``);
-its other sign-off checks pass. Pins, clock tree, macros and grid stay as in
+or moves well under 1% of the instances (37 cells added, 21 removed); the
+second adds 780 cells at the transmit read-out and removes, resizes and
+moves none, within its 1% limit of 1,553 (``doc/closure.rst``). Pins, clock tree, macros and grid stay as in
 the base revision, so the LEF pins and the power feed are the same in all
 three. Obstructions, netlist, parasitics, timing models and the reference
 registers of the SDC follow each revision's routing, so a revision's views

@@ -1,4 +1,4 @@
-Runs 17 to 22: rebuild from a clean clone and release runs
+Runs 17 to 25: rebuild from a clean clone and release runs
 ==========================================================
 
 How it was run
@@ -139,6 +139,61 @@ control 18 of 20, bench 16 of 16, gatesim, equiv, rtl and frozen passed,
 setup +0.008 ns, hold +0.097 ns, power 153.3 mW. Its figures are eco2's rows
 in ``signoff.csv``.
 
+Revision eco2 again (runs 23 to 25)
+-----------------------------------
+
+The second change was made again with the read-out's own valid selection
+(``06_late_changes.rst``, fourth attempt). In the same clone, at the files of
+commit a4a009a, make ran eco1's stage again (its script had changed); it
+wrote the same DEF and database as run 19 (same MD5 sums). eco2's stage
+then added 780 cells. The clone was fast-forwarded to 4993740 (the frozen
+table and the pending file), its working tree clean, for runs 23 and 24.
+
+Run 23 (``--record``) ended SIGNOFF PASS, 30 checks, and wrote eco2's rows of
+``signoff.csv`` (commit c7274a5). Run 24, with the release bars in its own
+output folder (``build/signoff-eco2-release``), ended SIGNOFF PASS, 31
+checks, the record within 2% included, in 49 minutes
+(``excerpts/24_signoff_eco2_release.txt``).
+
+A build of 4993740 in a new clone with an empty build folder (``make eco
+N=2``: base flow, eco1 and eco2 stages) then gave the same base and eco1
+databases but another eco2 DEF, one connection apart: the stage's choice
+between two equally good nets followed the interpreter's hash seed
+(``06_late_changes.rst``). Commit 29cab88 fixed the order. In the clean
+clone at c7274a5 make ran both stages again: eco1's DEF was once more the
+same as run 19's, and eco2's DEF the same file as the empty folder's (same
+MD5 sum), so the stage now repeats in two folders. ``make eco-frozen N=2``
+wrote the same frozen table.
+
+Run 25, with the release bars, on that layout at c7274a5 (working tree
+clean, own output folder ``build/signoff-eco2-release``) ended SIGNOFF PASS,
+31 checks, the record within 2% of run 23's rows included, in 58 minutes
+(the CI run below shared the machine for its first 13)
+(``excerpts/25_signoff_eco2_release.txt``): frozen 780 added, 0 removed, 0
+resized, 0 moved, 2,111 nets rerouted; equiv and rtl passed; bench 16 of 16,
+mutants 30 of 30 and control 18 of 20; setup +0.008 ns (func, slow), hold
++0.094 ns (func, fast), power 148.4 mW, static drop 0.179% (VDD) and 0.052%
+(VSS), DRC (main rules) and LVS clean.
+
+Own checks on run 25's layout (``make -k eco-checks eco-equiv N=2``, commit
+c7274a5): scan shift passed through 48 chains with 25,100 flops (550
+shifts), four-state passed, floorplan and scan targets met, spare loads on
+every leaf of the loop and the lane registers; the clock report shows the
+two misses that ``signoff/pending`` lists (399.3 ps of skew, 2.549 ns of
+insertion at the slow corner), so that target exits with an error as on the
+other revisions; the equivalence checker proved the routed netlist equal to
+the patched RTL (settled mode, EQUIVALENT). The same checks on run 23's
+layout had given the same results.
+
+The base's own checks ran again in the clone at 4993740, with the floorplan
+check of 244cb04: floorplan and scan targets, route check, scan shift (48
+chains, 25,098 flops), four-state, utilization, spare clock loads and grid
+current density passed, as in run 17; the clock report was not run again
+(its inputs have not changed since run 17).
+
+The CI script (``.ci/run``) passed in a fresh clone of c7274a5 with an empty
+home folder, in 23 minutes, part of them beside run 25 and the own checks.
+
 Hand-off views
 --------------
 
@@ -148,3 +203,11 @@ first, because the views target looked for the base's database name in a
 late change's folder. Commit 88efcff mended that, and both then passed all
 nine checks, with 155,396 and 158,123 instances in the netlists and the same
 783 LEF pins as the base.
+
+For the later ``eco2`` layouts, ``make views REVISION=eco2`` ran again in the
+clone, at 4993740 for run 23's and at c7274a5 for run 25's, and passed all
+nine checks each time: 156,176 instances in the
+netlist, the same 783 LEF pins, both Liberty models with 781 pins (each
+written in a session with only its corner loaded), SPEF at both corners with
+every loaded net annotated, and the SDC of the three modes read without
+warnings.

@@ -238,6 +238,33 @@ Runs
      -
      - 0
      - 2,918,528
+   * - 23
+     - a4a009a (stage, files before the commit, same bytes), 4993740 (sign-off), clean clone
+     - eco2 stage with the read-out's own valid selection (780 cells added), whole sign-off with --record: SIGNOFF PASS
+     - +0.008
+     - 0
+     - +0.094
+     -
+     - 0
+     - 2,856,502
+   * - 24
+     - 4993740, clean clone
+     - release sign-off of run 23's eco2 layout (a layout that the stage made under some hash seeds only): SIGNOFF PASS, 31 checks
+     - +0.008
+     - 0
+     - +0.094
+     -
+     - 0
+     - 2,856,502
+   * - 25
+     - c7274a5, clean clone
+     - eco2 stage again with the seed-independent choice (same DEF as a build from an empty folder), release sign-off: SIGNOFF PASS, 31 checks
+     - +0.008
+     - 0
+     - +0.094
+     -
+     - 0
+     - 2,856,508
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -245,6 +272,6 @@ slow corner) for runs 04 and 04a. Hold for run 03 is the fast corner with
 extracted parasitics. Run 01's slack is the synthesis estimate at 32 slots.
 From run 05 on, the flow times both corners as sign-off does, and the
 figures are the flow's final timing unless a run is a sign-off run. Runs 05
-to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18 and 20 in
-``06_late_changes.rst``, and runs 17 to 22 (the rebuild from a clean clone
-and the release runs) in ``07_release.rst``.
+to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
+``06_late_changes.rst``, and runs 17 to 22, 24 and 25 (the rebuild from a
+clean clone and the release runs) in ``07_release.rst``.
