@@ -119,3 +119,9 @@ min = 48.0
 [[goal]]
 figure = "die_area_um2"
 max = 7338300
+
+# power on the sustained workload at the typical corner, about 15% under the
+# 148.2 mW of the first release
+[[goal]]
+figure = "power_mw"
+max = 125.0
