@@ -281,13 +281,17 @@ for {set pair 0} {$pair < [llength $pairs] / 2} {incr pair} {
         }
         set stripe_cells($pair,$lane) [list [sta::sta_to_db_inst $pick]]
         for {set bit 0} {$bit < $select_width} {incr bit} {
-            set index [expr {$lane * $select_width + $bit}]
-            set select [get_cells "$prefix.select_q\\\[$index\\\]*"]
+            set select [get_cells "$prefix.g_lane\\\[$lane\\\].select_q\\\[$bit\\\]*"]
             if {[llength $select] != 1} {
-                error "pair $pair lane $lane has no select register $index"
+                error "pair $pair lane $lane has no select register $bit"
             }
             lappend stripe_cells($pair,$lane) [sta::sta_to_db_inst $select]
         }
+        set gate [get_cells "$prefix.g_lane\\\[$lane\\\].u_select_gate.*"]
+        if {[llength $gate] != 1} {
+            error "pair $pair lane $lane has [llength $gate] select clock gates"
+        }
+        lappend stripe_cells($pair,$lane) [sta::sta_to_db_inst $gate]
         foreach cell [get_fanin -to [get_pins -of_objects $pick -filter "name == D"] -only_cells] {
             set inst [sta::sta_to_db_inst $cell]
             if {[$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock]} {

@@ -18,7 +18,7 @@ proc worst_path {class args} {
 set schedule_srams [get_cells g_schedule*.u_sram]
 set capture_srams [get_cells g_capture*.u_sram]
 set x1_registers [get_cells u_crossbar.g_pair*.pick_q*]
-set select_copies [get_cells u_crossbar.g_pair*.select_q*]
+set select_copies [get_cells u_crossbar.g_pair*.g_lane*.select_q*]
 set x2_registers [get_cells {u_crossbar.lane_bit* u_crossbar.lane_valid*}]
 set lane_registers [get_cells {u_tx.bit_s8* u_tx.valid_s8*}]
 set counters [get_cells {u_rx.g_pin*count* u_tx.g_pin*count*}]

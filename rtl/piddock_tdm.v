@@ -127,6 +127,7 @@ module piddock_tdm #(
         .ahb_hresp       (ahb_hresp),
         .core_clk        (core_clk),
         .core_rst_n      (core_reset_n),
+        .scan_en         (scan_en),
         .ctrl_run        (ctrl_run),
         .ctrl_page       (ctrl_page),
         .rx_ratio_shadow (rx_ratio_shadow),
@@ -161,6 +162,8 @@ module piddock_tdm #(
     wire                  commit_last;
     wire                  commit_entry_valid;
     wire [48*7-1:0]       x1_sel_s4;
+    wire [48*3-1:0]       x2_sel_s4;
+    wire [47:0]           lane_valid_s4;
     wire [48*3-1:0]       x2_sel;
     wire [47:0]           lane_valid_s6;
     wire                  wr_valid_s7;
@@ -192,6 +195,8 @@ module piddock_tdm #(
         .commit_last        (commit_last),
         .commit_entry_valid (commit_entry_valid),
         .x1_sel_s4          (x1_sel_s4),
+        .x2_sel_s4          (x2_sel_s4),
+        .lane_valid_s4      (lane_valid_s4),
         .x2_sel             (x2_sel),
         .lane_valid_s6      (lane_valid_s6),
         .wr_valid_s7        (wr_valid_s7),
@@ -285,6 +290,9 @@ module piddock_tdm #(
         .bank_data     (bank_data),
         .bank_rd_valid (bank_rd_valid),
         .x1_sel_s4     (x1_sel_s4),
+        .x2_sel_s4     (x2_sel_s4),
+        .lane_valid_s4 (lane_valid_s4),
+        .scan_en       (scan_en),
         .x2_sel        (x2_sel),
         .lane_valid_s6 (lane_valid_s6),
         .lane_bit      (lane_bit),

@@ -20,6 +20,7 @@ module tdm_ahb #(
     output wire         ahb_hresp,
     input  wire         core_clk,
     input  wire         core_rst_n,
+    input  wire         scan_en,
     output wire         ctrl_run,
     output wire [1:0]   ctrl_page,
     output wire [575:0] rx_ratio_shadow,
@@ -116,6 +117,7 @@ module tdm_ahb #(
     ) u_regs (
         .clk             (core_clk),
         .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
         .core_alive      (core_alive),
         .fab_seen_alive  (fab_seen_alive),
         .req_seen        (req_seen),

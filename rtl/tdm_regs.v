@@ -3,6 +3,7 @@ module tdm_regs #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     output reg          core_alive,
     input  wire         fab_seen_alive,
     input  wire         req_seen,
@@ -141,20 +142,41 @@ module tdm_regs #(
     end
 
     // control
-    always @(posedge clk or negedge rst_n) begin
+    // Registers that only an accepted write loads take their clock through a gate that opens on
+    // that write alone, so that they draw no clock power between writes. The gates also open while
+    // the reset is asserted, so that a simulation that starts in reset, where the reset has no
+    // falling edge, still loads the reset values at the first clock.
+    wire ctrl_clk;
+    wire page_ready_clk;
+
+    tdm_clock_gate u_ctrl_gate (
+        .clk         (clk),
+        .enable      ((accepted_write & is_ctrl) | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (ctrl_clk)
+    );
+
+    always @(posedge ctrl_clk or negedge rst_n) begin
         if (!rst_n) begin
             ctrl_run <= 1'b0;
             ctrl_page <= 2'd0;
-        end else if (accepted_write && is_ctrl) begin
+        end else begin
             ctrl_run <= cmd_wdata[0];
             ctrl_page <= cmd_wdata[5:4];
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    tdm_clock_gate u_page_ready_gate (
+        .clk         (clk),
+        .enable      ((accepted_write & is_page_ready) | ~rst_n),
+        .test_enable (scan_en),
+        .gclk        (page_ready_clk)
+    );
+
+    always @(posedge page_ready_clk or negedge rst_n) begin
         if (!rst_n)
             page_ready <= {PAGES{1'b0}};
-        else if (accepted_write && is_page_ready)
+        else
             page_ready <= cmd_wdata[PAGES-1:0];
     end
 
@@ -170,24 +192,40 @@ module tdm_regs #(
             sticky <= sticky_set | (sticky & ~sticky_clear);
     end
 
-    // ratio shadows
+    // ratio shadows, each behind a gate that opens on its own decoded write
     genvar index;
     generate
         for (index = 0; index < 96; index = index + 1) begin : g_ratio
             reg [5:0] rx_ratio;
             reg [5:0] tx_ratio;
+            wire      rx_clk;
+            wire      tx_clk;
 
-            always @(posedge clk or negedge rst_n) begin
+            tdm_clock_gate u_rx_gate (
+                .clk         (clk),
+                .enable      ((accepted_write & is_rx_ratio & (pin == index)) | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (rx_clk)
+            );
+
+            tdm_clock_gate u_tx_gate (
+                .clk         (clk),
+                .enable      ((accepted_write & is_tx_ratio & (pin == index)) | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (tx_clk)
+            );
+
+            always @(posedge rx_clk or negedge rst_n) begin
                 if (!rst_n)
                     rx_ratio <= RATIO_RESET;
-                else if (accepted_write && is_rx_ratio && pin == index)
+                else
                     rx_ratio <= cmd_wdata[5:0];
             end
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge tx_clk or negedge rst_n) begin
                 if (!rst_n)
                     tx_ratio <= RATIO_RESET;
-                else if (accepted_write && is_tx_ratio && pin == index)
+                else
                     tx_ratio <= cmd_wdata[5:0];
             end
 

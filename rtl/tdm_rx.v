@@ -60,9 +60,14 @@ module tdm_rx #(
     // holding flops at bit (half * PINS + pin) * SLOTS + slot
     wire [2*PINS*SLOTS-1:0] stored;
 
+    // holding flop groups under one gate
+    localparam integer GROUP_SLOTS = 7;
+    localparam integer GROUPS = (SLOTS + GROUP_SLOTS - 1) / GROUP_SLOTS;
+
     genvar pin;
     genvar slot;
     genvar half;
+    genvar group;
     generate
         for (pin = 0; pin < PINS; pin = pin + 1) begin : g_pin
             reg  [5:0] count;
@@ -73,16 +78,31 @@ module tdm_rx #(
             wire [5:0] count_next = ({6{rx_back}} & count_down) | ({6{rx_fwd}} & count_up) | ({6{quiet}} & count_strobe);
             wire [SLOTS-1:0] slot_select;
 
+            wire       ratio_clk;
+
             // ratio counter
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 6'd0;
-                    ratio <= SLOT_COUNT;
                 end else begin
                     count <= count_next;
-                    if (rx_restart) begin
-                        ratio <= rx_ratio_shadow[6*pin +: 6];
-                    end
+                end
+            end
+
+            // The ratio loads only at a restart, once a frame, so it takes a gated clock. The gate
+            // also opens in reset, which a simulation that starts in reset needs.
+            tdm_clock_gate u_ratio_gate (
+                .clk         (clk),
+                .enable      (rx_restart | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (ratio_clk)
+            );
+
+            always @(posedge ratio_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    ratio <= SLOT_COUNT;
+                end else begin
+                    ratio <= rx_ratio_shadow[6*pin +: 6];
                 end
             end
 
@@ -91,23 +111,35 @@ module tdm_rx #(
                 assign slot_select[slot] = (count == SLOT_CODE);
             end
 
-            // one gate per pin and half, a load enable per slot
+            // A gate per pin, half and group of at most GROUP_SLOTS slots, so that a strobe
+            // clocks only the group that holds the slot being filled, and each gate drives its
+            // flops without a buffer under the cells' fanout limit of 8. A load enable per slot
+            // stays behind the gate.
             for (half = 0; half < 2; half = half + 1) begin : g_half
-                wire gated_clk;
-                reg  [SLOTS-1:0] slot_bit;
+                wire [SLOTS-1:0] held;
 
-                tdm_clock_gate u_clock_gate (
-                    .clk         (clk),
-                    .enable      (half_write[half]),
-                    .test_enable (scan_en),
-                    .gclk        (gated_clk)
-                );
+                for (group = 0; group < GROUPS; group = group + 1) begin : g_group
+                    localparam integer FIRST = GROUP_SLOTS * group;
+                    localparam integer LAST = (FIRST + GROUP_SLOTS < SLOTS) ? FIRST + GROUP_SLOTS : SLOTS;
+                    wire gated_clk;
+                    reg  [LAST-FIRST-1:0] slot_bit;
 
-                always @(posedge gated_clk) begin
-                    slot_bit <= (slot_bit & ~slot_select) | ({SLOTS{band_data[pin]}} & slot_select);
+                    tdm_clock_gate u_clock_gate (
+                        .clk         (clk),
+                        .enable      (half_write[half] & (|slot_select[LAST-1:FIRST])),
+                        .test_enable (scan_en),
+                        .gclk        (gated_clk)
+                    );
+
+                    always @(posedge gated_clk) begin
+                        slot_bit <= (slot_bit & ~slot_select[LAST-1:FIRST])
+                            | ({(LAST-FIRST){band_data[pin]}} & slot_select[LAST-1:FIRST]);
+                    end
+
+                    assign held[LAST-1:FIRST] = slot_bit;
                 end
 
-                assign stored[(half*PINS + pin)*SLOTS +: SLOTS] = slot_bit;
+                assign stored[(half*PINS + pin)*SLOTS +: SLOTS] = held;
             end
         end
     endgenerate

@@ -26,6 +26,8 @@ module tdm_sequencer #(
     output wire                  commit_last,
     output wire                  commit_entry_valid,
     output reg  [48*7-1:0]       x1_sel_s4,
+    output reg  [48*3-1:0]       x2_sel_s4,
+    output reg  [47:0]           lane_valid_s4,
     output reg  [48*3-1:0]       x2_sel,
     output reg  [47:0]           lane_valid_s6,
     output wire                  wr_valid_s7,
@@ -186,18 +188,16 @@ module tdm_sequencer #(
     // lane delay line towards the crossbar
     reg [LANES*7-1:0] x1_s3;
     reg [LANES*3-1:0] x2_s3;
-    reg [LANES*3-1:0] x2_s4;
     reg [LANES*3-1:0] x2_s5;
     reg [LANES-1:0]   lane_valid_s3;
-    reg [LANES-1:0]   lane_valid_s4;
     reg [LANES-1:0]   lane_valid_s5;
 
     always @(posedge clk) begin
         x1_s3 <= x1_s2;
         x1_sel_s4 <= x1_s3;
         x2_s3 <= x2_s2;
-        x2_s4 <= x2_s3;
-        x2_s5 <= x2_s4;
+        x2_sel_s4 <= x2_s3;
+        x2_s5 <= x2_sel_s4;
         x2_sel <= x2_s5;
         lane_valid_s3 <= lane_valid_s2;
         lane_valid_s4 <= lane_valid_s3;

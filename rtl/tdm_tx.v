@@ -148,15 +148,30 @@ module tdm_tx #(
             wire [5:0] count_strobe = strobe_q ? count_up : count;
             wire [5:0] count_next = ({6{tx_back}} & count_down) | ({6{tx_fwd}} & count_up) | ({6{quiet}} & count_strobe);
 
+            wire       ratio_clk;
+
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     count <= 6'd0;
-                    ratio <= SLOT_COUNT;
                 end else begin
                     count <= count_next;
-                    if (tx_restart) begin
-                        ratio <= tx_ratio_shadow[6*pin +: 6];
-                    end
+                end
+            end
+
+            // The ratio loads only at a restart, once a frame, so it takes a gated clock. The gate
+            // also opens in reset, which a simulation that starts in reset needs.
+            tdm_clock_gate u_ratio_gate (
+                .clk         (clk),
+                .enable      (tx_restart | ~rst_n),
+                .test_enable (scan_en),
+                .gclk        (ratio_clk)
+            );
+
+            always @(posedge ratio_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    ratio <= SLOT_COUNT;
+                end else begin
+                    ratio <= tx_ratio_shadow[6*pin +: 6];
                 end
             end
 
