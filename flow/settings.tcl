@@ -92,13 +92,29 @@ set setup_margin 0.15
 
 # clock tree
 # A leaf drives at most 7 sinks, one under the kit's fanout limit of 8, so that a flop added later
-# can join it. The SRAM clock pins move this many buffers up the tree, so that the read data has
-# more of its cycle and the address and data hold at the macro pins is met, where the buffer
-# above is within reach of the pin.
+# can join it. The trunk and the top of the tree are sg13g2_buf_16 on Metal4 and Metal5 at twice
+# the width and spacing, where a stage of 1.2 mm took about 0.17 ns at the slow corner
+# (scripts/repeater_spacing.py); a tap carries about 400 registers, which the builder reaches in
+# three leaf levels. A channel is the gap of under 100 um between an SRAM pair.
 set leaf_sinks 7
 set clock_skew 0.15
-set sram_clock_levels 1
-set sram_tap_reach 150.0
+set clock_gate_master sg13g2_slgcp_1
+set trunk_master sg13g2_buf_16
+set top_master sg13g2_buf_16
+set tap_master sg13g2_buf_8
+set leaf_span 100.0
+set sram_clock_master sg13g2_buf_4
+set sram_clock_lead 1
+set trunk_spacing 1200.0
+set trunk_inset 10.0
+set trunk_layers Metal4-Metal5
+set tap_weight 400
+set channel_limit 100.0
+set pad_master sg13g2_buf_2
+set pad_step 0.06
+set balance_rounds 3
+set pad_limit 4
+set read_clock_delay 0
 set hold_margin 0.1
 set capture_clock_delay_cell sg13g2_buf_2
 
