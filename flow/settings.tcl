@@ -92,29 +92,31 @@ set setup_margin 0.15
 
 # clock tree
 # A leaf drives at most 7 sinks, one under the kit's fanout limit of 8, so that a flop added later
-# can join it. The trunk and the top of the tree are sg13g2_buf_16 on Metal4 and Metal5 at twice
-# the width and spacing, where a stage of 1.2 mm took about 0.17 ns at the slow corner
-# (scripts/repeater_spacing.py); a tap carries about 400 registers, which the builder reaches in
-# three leaf levels. A channel is the gap of under 100 um between an SRAM pair.
+# can join it. The trunk is sg13g2_buf_16 on Metal4 and Metal5 at twice the width and spacing,
+# where a stage of 1.2 mm took about 0.17 ns at the slow corner (scripts/repeater_spacing.py).
+# The SRAMs lead their registers by at least 1.0 ns, because their address and data hold times
+# reach 1.06 ns at the slow corner against about 0.35 ns of clock-to-output. Leaves aim at a slew
+# of 0.15 ns: the builder's own aim of 84 ps took 5,991 buffers, and 0.25 ns overflowed 1,127
+# gcells at global route with its longer leaf nets.
 set leaf_sinks 7
 set clock_skew 0.15
+set clock_slew 0.15
 set clock_gate_master sg13g2_slgcp_1
 set trunk_master sg13g2_buf_16
-set top_master sg13g2_buf_16
-set tap_master sg13g2_buf_8
-set leaf_span 100.0
-set sram_clock_master sg13g2_buf_4
-set sram_clock_lead 1
 set trunk_spacing 1200.0
 set trunk_inset 10.0
 set trunk_layers Metal4-Metal5
-set tap_weight 400
-set channel_limit 100.0
-set pad_master sg13g2_buf_2
-set pad_step 0.06
-set balance_rounds 3
-set pad_limit 4
+set sram_clock_master sg13g2_buf_4
+set sram_clock_lead 1.0
 set read_clock_delay 0
+
+# deliberate clock offsets, which the clock report measures apart from the balanced registers
+# Each SRAM is early against its channel's registers by its lead, which the tree's levels round up
+# to between 1.0 and 1.45 ns.
+set clock_offset_classes {
+    {sram_capture {g_capture*.u_capture_bank.u_sram/A_CLK} -1.2 0.25}
+    {sram_schedule {g_schedule*.u_sched_mem.u_sram/A_CLK} -1.2 0.25}
+}
 set hold_margin 0.1
 set capture_clock_delay_cell sg13g2_buf_2
 

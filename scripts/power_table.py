@@ -372,8 +372,8 @@ def main():
 
     # tables
     out = [options.title, "=" * len(options.title), ""]
-    out.append(f"Workload power from sign-off ({total_text}), read from ``{os.path.abspath(folder)}`` "
-               f"with the clock connections of ``{os.path.abspath(options.netlist)}``.")
+    out.append(f"Workload power from sign-off ({total_text}), read from ``{os.path.relpath(folder)}`` "
+               f"with the clock connections of ``{os.path.relpath(options.netlist)}``.")
     out.append("")
     rows = [[kind, kind_count[kind], milliwatts(kind_watts[kind]), f"{figures[key]:.2f}",
              f"{100 * kind_watts[kind] / total:.1f}"] for kind, key in KINDS]
