@@ -121,7 +121,7 @@ foreach iterm $sinks {
 puts [format "core clock: trunk of %d stages over %.0f um" [expr {$stages + 1}] $length]
 
 # wide wires on the trunk, kept through the tree build
-create_ndr -name clock_trunk -width "$trunk_layers *2" -spacing "$trunk_layers *2"
+create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
 foreach name $tree_cells {
     set_dont_touch [get_cells $name]
     set trunk_net [[output_net [$block findInst $name]] getName]

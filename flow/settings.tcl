@@ -51,13 +51,14 @@ set pinned_rows 3
 set cable_stage_width 80.0
 set cable_stage_one_share 0.4
 # Each pair's first crossbar stage takes about 0.1 mm2 of cells, so its band is made wide enough
-# for this cell density.
-set band_density 0.5
+# for this cell density. With the select copies' clock gates, 0.5 left the bands' vertical tracks
+# short at global route (runs/08_power.rst).
+set band_density 0.45
 set gap_sites 12
 set commit_height 60.0
 set schedule_read_width 60.0
 set reset_reach 60.0
-set reset_pull 0.3
+set reset_pull 0.4
 
 # pins
 set pin_layer_vertical Metal4
@@ -93,11 +94,15 @@ set setup_margin 0.15
 # clock tree
 # A leaf drives at most 7 sinks, one under the kit's fanout limit of 8, so that a flop added later
 # can join it. The trunk is sg13g2_buf_16 on Metal4 and Metal5 at twice the width and spacing,
-# where a stage of 1.2 mm took about 0.17 ns at the slow corner (scripts/repeater_spacing.py).
+# where stages of 2.5 to 2.9 mm gave the least delay, 0.13 to 0.14 ns a millimetre, at the slow
+# corner (scripts/repeater_spacing.py). The stages are held to 1.2 mm all the same, because a
+# single stage over the 2.1 mm to the centre gave the builder a 0.3 ns edge at its root, and it
+# then took 8,237 buffers for the tree below.
 # The SRAMs lead their registers by at least 1.0 ns, because their address and data hold times
 # reach 1.06 ns at the slow corner against about 0.35 ns of clock-to-output. Leaves aim at a slew
-# of 0.15 ns: the builder's own aim of 84 ps took 5,991 buffers, and 0.25 ns overflowed 1,127
-# gcells at global route with its longer leaf nets.
+# of 0.15 ns, which took 5,600 buffers where the builder's own aim of 84 ps took 6,000 to 8,100
+# with 0.3 ns more latency, and where 0.25 ns overflowed the crossbar bands at global route
+# (runs/08_power.rst).
 set leaf_sinks 7
 set clock_skew 0.15
 set clock_slew 0.15
@@ -106,6 +111,7 @@ set trunk_master sg13g2_buf_16
 set trunk_spacing 1200.0
 set trunk_inset 10.0
 set trunk_layers Metal4-Metal5
+set trunk_rule {Metal4:Metal5 *2}
 set sram_clock_master sg13g2_buf_4
 set sram_clock_lead 1.0
 set read_clock_delay 0
