@@ -63,8 +63,8 @@ if {$sdc_mode in {flow func}} {
     set_input_delay {*}$core_clock -min 0.0 [get_ports frame_sync]
 
     # test and reset pins of the core
-    set_input_delay {*}$core_clock -max 2.8 [get_ports {core_rst_n test_mode scan_en}]
-    set_input_delay {*}$core_clock -min 0.0 [get_ports {core_rst_n test_mode scan_en}]
+    set_input_delay {*}$core_clock -max 2.8 [get_ports {test_mode scan_en}]
+    set_input_delay {*}$core_clock -min 0.0 [get_ports {test_mode scan_en}]
     set_input_delay {*}$core_clock -max 2.8 $core_scan_in
     set_input_delay {*}$core_clock -min 0.0 $core_scan_in
     set_output_delay {*}$core_clock -max 2.8 $core_scan_out
@@ -85,7 +85,11 @@ if {$sdc_mode in {flow func}} {
     set_output_delay {*}$fab_clock -min 0.0 $fab_scan_out
 
     # core_rst_n is asserted at any time and released through the reset synchroniser, so its
-    # paths are bounded by one core period rather than timed to an edge.
+    # paths are bounded by one core period rather than timed to an edge. Its budget therefore
+    # counts from the clock pin and not from the registers' mean clock arrival, which would take
+    # the tree's whole latency out of that period.
+    set_input_delay -clock core_clk -max 2.8 [get_ports core_rst_n]
+    set_input_delay -clock core_clk -min 0.0 [get_ports core_rst_n]
     set_max_delay 6.25 -ignore_clock_latency -from [get_ports core_rst_n]
     set_false_path -hold -from [get_ports core_rst_n]
 } else {

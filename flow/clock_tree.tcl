@@ -136,7 +136,8 @@ clock_tree_synthesis -sink_clustering_size $leaf_sinks -max_skew $clock_skew -ma
 
 # sram clocks
 # Each SRAM takes its clock through one buffer from the first net up its channel's tree that
-# leads the channel's registers by sram_clock_lead, and that has a load to spare. The SRAMs'
+# leads the channel's registers by sram_clock_lead, and that keeps a load to spare with it. A weak driver of
+# that net is made stronger, since the builder sized it for its loads without the SRAM's. The SRAMs'
 # address and data hold times (near 1 ns at the slow corner) need that lead, and the read data get
 # it back against the period.
 set_propagated_clock [all_clocks]
@@ -174,7 +175,7 @@ foreach iterm $sram_pins {
         set arrival [get_property $input arrival_max_rise]
         set input_net [[[sta::sta_to_db_inst $cell] findITerm A] getNet]
         set loads [expr {[llength [$input_net getITerms]] - 1}]
-        if {!$inverted && $mean - $arrival >= $sram_clock_lead && $loads < 8} {
+        if {!$inverted && $mean - $arrival >= $sram_clock_lead && $loads < $leaf_sinks} {
             set source $input_net
             break
         }
@@ -184,6 +185,11 @@ foreach iterm $sram_pins {
         error "no net leads the registers of [$macro getName] by $sram_clock_lead ns"
     }
     lassign [$iterm getAvgXY] found x y
+    set source_driver [[$source getFirstOutput] getInst]
+    if {[lsearch -exact $weak_clock_masters [[$source_driver getMaster] getName]] >= 0} {
+        $source_driver swapMaster [[ord::get_db] findMaster $sram_source_master]
+        set_dont_touch [get_cells [$source_driver getName]]
+    }
     set sram_buffer [new_buffer $sram_clock_master clock_sram [um $x] [um $y] $source]
     $iterm connect [output_net $sram_buffer]
     set_dont_touch [get_cells [$sram_buffer getName]]

@@ -98,8 +98,8 @@ set setup_margin 0.15
 # corner (scripts/repeater_spacing.py). The stages are held to 1.2 mm all the same, because a
 # single stage over the 2.1 mm to the centre gave the builder a 0.3 ns edge at its root, and it
 # then took 8,237 buffers for the tree below.
-# The SRAMs lead their registers by at least 1.0 ns, because their address and data hold times
-# reach 1.06 ns at the slow corner against about 0.35 ns of clock-to-output. Leaves aim at a slew
+# The SRAMs lead their registers by about 1 ns, because their address and data hold times reach
+# 1.06 ns at the slow corner against about 0.35 ns of clock-to-output. Leaves aim at a slew
 # of 0.15 ns, which took 5,600 buffers where the builder's own aim of 84 ps took 6,000 to 8,100
 # with 0.3 ns more latency, and where 0.25 ns overflowed the crossbar bands at global route
 # (runs/08_power.rst).
@@ -113,15 +113,18 @@ set trunk_inset 10.0
 set trunk_layers Metal4-Metal5
 set trunk_rule {Metal4:Metal5 *2}
 set sram_clock_master sg13g2_buf_4
-set sram_clock_lead 1.0
+set sram_clock_lead 1.2
+set sram_source_master sg13g2_buf_8
+set weak_clock_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set read_clock_delay 0
 
 # deliberate clock offsets, which the clock report measures apart from the balanced registers
-# Each SRAM is early against its channel's registers by its lead, which the tree's levels round up
-# to between 1.0 and 1.45 ns.
+# Each SRAM is early against its channel's registers by its lead. The tree takes it at 1.2 ns with
+# placement's wires, which routed wires bring to 0.6 to 1.2 ns; 0.8 ns is what the SRAMs' hold
+# times need.
 set clock_offset_classes {
-    {sram_capture {g_capture*.u_capture_bank.u_sram/A_CLK} -1.2 0.25}
-    {sram_schedule {g_schedule*.u_sched_mem.u_sram/A_CLK} -1.2 0.25}
+    {sram_capture {g_capture*.u_capture_bank.u_sram/A_CLK} -1.15 0.35}
+    {sram_schedule {g_schedule*.u_sched_mem.u_sram/A_CLK} -1.15 0.35}
 }
 set hold_margin 0.1
 set capture_clock_delay_cell sg13g2_buf_2

@@ -313,11 +313,24 @@ switch $::env(VIEWS_CHECK) {
                 error "$view: $clock missing or not propagated"
             }
         }
+        # The raw core reset's functional budget counts from the clock pin, because its release
+        # is bounded by one period from the pin rather than timed to an edge.
+        set pin_budget_ports [expr {[string match *_func.sdc $view] ? {core_rst_n} : {}}]
         set delays 0
         set referenced 0
+        set from_pin 0
         set channel [open $view]
         while {[gets $channel line] >= 0} {
             if {[regexp {^set_(input|output)_delay } $line]} {
+                set port_name ""
+                regexp {\[get_ports \{?([^\{\}\s]+)\}?\]\s*$} $line -> port_name
+                if {[lsearch -exact $pin_budget_ports [string trim $port_name]] >= 0} {
+                    if {[string match "* -reference_pin *" $line]} {
+                        error "$view: $port_name has a reference pin, where its budget counts from the clock pin"
+                    }
+                    incr from_pin
+                    continue
+                }
                 incr delays
                 if {[string match "* -reference_pin *" $line]} {
                     incr referenced
@@ -325,11 +338,13 @@ switch $::env(VIEWS_CHECK) {
             }
         }
         close $channel
-        if {$delays == 0 || $referenced != $delays} {
-            error "$view: $referenced of $delays port delays have a reference pin"
+        if {$delays == 0 || $referenced != $delays || $from_pin != 2 * [llength $pin_budget_ports]} {
+            error "$view: $referenced of $delays port delays have a reference pin,\
+                $from_pin count from the clock pin"
         }
         pass "sdc [file tail $view]: read without warnings,\
-            [llength [all_clocks]] clocks propagated, $delays port delays from the tree"
+            [llength [all_clocks]] clocks propagated, $delays port delays from the tree,\
+            $from_pin from the clock pin"
     }
 
     default {
