@@ -93,7 +93,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
         set y [expr {$from_y + ($to_y > $from_y ? $along - $run_x : $run_x - $along)}]
     }
     set repeater [odb::dbInst_create $block $master reset_trunk_$stage]
-    set next [odb::dbNet_create $block reset_trunk_$stage]
+    set next [odb::dbNet_create $block reset_trunk_${stage}_reset]
     [$repeater findITerm A] connect $net
     [$repeater findITerm X] connect $next
     $repeater setLocation [expr {round($x) - [$master getWidth] / 2}] [expr {round($y)}]
