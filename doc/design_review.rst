@@ -176,11 +176,116 @@ Second review
        page ready bits clear, and a page is refused until set ready again.
      - ``test=core_reset``
 
-Changes since the reviews
--------------------------
+Changes since the first two reviews
+-----------------------------------
 
 Two later changes touch the structure without changing any function: each
 bank pair keeps its own copy of the crossbar's lane selects, loaded a cycle
 earlier, and the first crossbar stage stands in wide bands east of the
 pairs. Both came from placement runs (the run records 02 and 03). Neither
 has had an independent review yet.
+
+Review of the clock and gating plan of release 1.1
+--------------------------------------------------
+
+The clock gating and clock tree plan of release 1.1 was reviewed against the
+requirements alone, with the cells' and SRAMs' Liberty for figures, before
+the RTL and the tree script were written. The first five rows are the faults
+that were shown; the rest are the cases that shaped the work and were worked
+through.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - P1
+     - The planned gating (ratio registers and holding flops only) comes to
+       about 129 to 134 mW against the goal of 125.0 mW.
+     - serious
+     - The crossbar select copies (13.9 mW, clocked every cycle) were gated
+       too, on the lane's valid bit and X2 code, and the tree was rebuilt.
+       The first netlist measured 129.3 mW and the release base 101.1 mW.
+     - runs 26 and 27 (``runs/08_power.rst``), the power goal of each
+       sign-off run
+   * - P2
+     - An SRAM clocked only by the depth of its channel's leaves (about
+       0.56 ns at the slow corner) ahead of its registers misses hold at
+       A_DIN by 0.22 ns and at A_ADDR by 0.11 ns at the slow corner.
+     - serious
+     - Each SRAM takes its clock through one buffer from the first net of
+       its registers' tree that leads them by 1.2 ns with placement's wires
+       (0.83 to 1.93 ns routed).
+     - the tree stage's log, the clock report's SRAM offset rows, hold at
+       both corners in sign-off
+   * - P3
+     - A gate at leaf level makes its registers late by the gate's own
+       delay (0.31 ns at the slow corner), and the transmit frame buffer,
+       with a gated leaf level, by 0.52 ns.
+     - serious
+     - The tree builder balances the gated branches against the rest of
+       the tree, with each gate moved to the centre of its registers; the
+       first attempt, with the builder working only under each tap, showed
+       the fault (registers behind far-spread gates up to 1 ns late).
+     - clock tree attempts 1 to 3 (``runs/08_power.rst``), the clock
+       report's balanced skew row
+   * - P4
+     - The planned tree (trunk, a binary top over at least 24 taps, three
+       leaf levels) has 10 or more stages, so about 1.9 to 2.1 ns of
+       insertion at the slow corner, over the 1.6 ns target.
+     - serious
+     - Listed as open with three attempts and the measured stage delays;
+       the port budgets follow the built tree's latency.
+     - the clock report's insertion row, pending row ``clock-insertion``
+   * - P5
+     - The second late change reuses nets of the synthesized transmit
+       read-out; a re-synthesized base may lose that shape and the change
+       would then exceed 1% of instances.
+     - serious
+     - The change's stage was run on the first netlist of release 1.1
+       before the tree work: 758 cells added against a limit of 1,596.
+       Every release build runs it again and sign-off's frozen check
+       counts it.
+     - run 27, the eco2 frozen goals in each release sign-off
+   * - P6
+     - One gate for the whole register file would hold the request,
+       response and handshake registers, so the bus stalls.
+     - holds
+     - Only registers that an accepted write alone loads are gated, each
+       on its own decoded write; request, response, handshake, sticky
+       status and SRAM request stay on the free clock.
+     - ``test=regs``, ``test=ratios``, ``test=pages``
+   * - P7
+     - A clock gate drives at most 8 loads (``sg13g2_slgcp_1``).
+     - holds
+     - Holding flops are grouped by at most 7 slots and each ratio or select
+       gate drives 6 or 7 registers; a gate with more registers, or with
+       registers spread over 100 um, gets a tree of its own.
+     - the clock report's fanout row, sign-off's electrical check
+   * - P8
+     - SRAM input hold with the SRAM on a balanced tap: the hold times of
+       0.94 to 1.06 ns at the slow corner exceed a flop's clock-to-output,
+       about 0.75 ns short.
+     - holds after P2
+     - The designed lead of P2.
+     - as P2
+   * - P9
+     - Mutant 25 removes the reset of ``u_sequencer.entry_s3``.
+     - holds
+     - Every value that a reset in mid-traffic leaves in the entry register
+       travels with ``valid_stage`` at 0, so no port sees it, and the mutant
+       is equivalent. Recorded as an open item; the design and the bench
+       are unchanged.
+     - README (open items), ``signoff/pending``
+   * - P10
+     - A gated register with an asynchronous reset, in a simulation that
+       starts in reset, sees no falling reset edge and no clock edge, so it
+       keeps its start value.
+     - serious, found by the bench
+     - The gates of such registers also open while the reset is asserted.
+     - ``test=regs``, ``test=ratios``, ``test=fab_reset``
+

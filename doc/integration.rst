@@ -10,9 +10,29 @@ to the chip. The ports, registers and behaviour are specified in the
 Piddock-TDM interface document.
 
 The block comes in three revisions (base, ``eco1`` and ``eco2``) with the
-same pins, clock tree, macros and grid. Each revision has its own set of
+same pins, clock tree, macros and grid. This note is for release 1.1. Each revision has its own set of
 hand-off views, built by ``make views`` as described at the end of this
 document.
+
+Release 1.1
+-----------
+
+Release 1.1 has the pins, outline, SRAM places and supply grid of release
+1.0. The base revision's LEF abstract was compared with release 1.0's by
+``scripts/compare_pins.py``: the size and every pin's name, direction, use,
+layer and shapes are equal. What changed for the chip:
+
+* The core clock's mean arrival at the registers is 3.01 ns at the slow
+  corner and 1.36 ns at the fast one (1.0: 2.08 ns and 0.90 ns), so the
+  chip's tree must be balanced again against the new views, whose port
+  delays name new reference registers.
+* ``core_rst_n``'s budget now counts from the clock pin (section Clocks and
+  port budgets).
+* The timing models, netlist, SPEF and SDC views are new for every
+  revision, and the LEF's antenna figures and obstructions follow the new
+  routing, so the chip's antenna check must read the new LEF.
+* The block's power on the sustained workload falls from 148.2 mW to the
+  figure in the README, which the chip's power and IR budgets can take up.
 
 Pins
 ----
@@ -164,18 +184,19 @@ Clocks and port budgets
      - ``core_clk``
      - 6.25 ns (160 MHz)
      - 40 ns
-     - 2.08 ns / 0.90 ns
+     - 3.01 ns / 1.36 ns
    * - ``fab_clk``
      - ``fab_clk``
      - 20 ns (50 MHz)
      - 40 ns
-     - 0.66 ns / 0.28 ns
+     - 0.47 ns / 0.20 ns
 
 The two clocks are asynchronous, and each needs its own root at its pin.
 Setup uncertainty is 0.19 ns and hold uncertainty 0.05 ns, with 5% early and
-late derates. The mean arrivals were measured on the run-04a base layout
-with the views' own extraction (slow with maximum RC, fast with minimum RC).
-The views of each revision carry its own values.
+late derates. The mean arrivals were measured by the clock report on the
+release 1.1 base layout (run 29) with the final stage's extraction (slow
+with maximum RC, fast with minimum RC); release 1.0's were 2.08 ns and
+0.90 ns for ``core_clk``. The views of each revision carry its own values.
 
 Every port budget counts from the mean clock arrival at the block's
 registers, not from the clock pin. The SDC views express this with a
@@ -244,7 +265,9 @@ plus the mean arrival.
 
 In func mode, paths from ``core_rst_n`` are bounded by one core period
 (6.25 ns, clock latency ignored) and have no hold check, because the pin is
-asserted asynchronously. In every mode, paths between the two clocks are
+asserted asynchronously. Its 2.8 ns budget counts from the clock pin, not
+from the registers' mean clock arrival, and it is the only port delay of
+the func SDC without a reference register. In every mode, paths between the two clocks are
 bounded by 6.25 ns in each direction, also without a hold check.
 ``test_mode`` and ``scan_en`` are held by case analysis in each mode, so
 they must change only while the clocks are stopped between test phases.
@@ -379,9 +402,9 @@ Revisions
        keeps the pin's previous bit instead of sending 0
 
 The changes are made on the base revision's routed database. The first adds
-or moves well under 1% of the instances (37 cells added, 21 removed); the
-second adds 780 cells at the transmit read-out and removes, resizes and
-moves none, within its 1% limit of 1,553 (``doc/closure.rst``). Pins, clock tree, macros and grid stay as in
+or moves well under 1% of the instances (44 cells added, 19 removed); the
+second adds 688 cells at the transmit read-out and removes or moves none, within its 1% limit
+(``doc/closure.rst``). Pins, clock tree, macros and grid stay as in
 the base revision, so the LEF pins and the power feed are the same in all
 three. Obstructions, netlist, parasitics, timing models and the reference
 registers of the SDC follow each revision's routing, so a revision's views

@@ -23,8 +23,8 @@ Sizes
 even and lies between 8 and 36. The block is built with ``SLOTS = 26``, the
 even value whose first synthesized size (105,866 logic cells, buffers and
 ties aside) came nearest the planned 105,000. The per-pair copies of the
-crossbar selects, added later for timing, bring it to 113,162; the counts
-are recorded in ``runs/``. The planned size is therefore corrected to the
+crossbar selects, added later for timing, bring it to 113,162, and the
+clock gates of release 1.1 to 113,089; the counts are recorded in ``runs/``. The planned size is therefore corrected to the
 measured 113,000 logic cells at ``SLOTS = 26``. The sign-off limit on
 synthesized cells is 210,000, twice the first plan. Every other size
 follows from it.
@@ -119,7 +119,9 @@ its holding registers, and the counter steps, wrapping to 0 when it reaches
 R. A pin with R below SLOTS therefore writes only its first R slots, again
 and again. Every holding flop has its own load enable, because pins with
 different ratios write different slots in the same cycle. The holding
-registers are clock-gated by pin and half.
+registers are clock-gated by pin, half and group of at most 7 slots (slots 0
+to 6, 7 to 13 and so on), so that a strobe clocks only the group that holds
+the slot being written.
 
 A frame is stored slot-major. Word 3j + g of a frame (j = 0 .. SLOTS/2 - 1,
 g = 0 .. 2) holds slot 2j of pins 32g to 32g + 31 in bits 0 to 31 (pin 32g +
@@ -221,6 +223,11 @@ each lane and each bank pair (banks 2i and 2i + 1), one of 128 bits by the
 lane's bank bit 0 and its 6-bit bit select. X2 selects one of the six pair
 outputs by bank bits 3 to 1 and gives 0 when the named bank was unread or is
 12 to 15. The lane's valid bit travels beside the lane bit from X2 on.
+
+Each pair keeps its own copy of the lane selects, loaded in cycle 4. A
+pair's copy of one lane's select is clock-gated and loads only when the lane
+is valid and its X2 code names the pair, because the pair's pick for that
+lane is not used otherwise.
 
 Transmit
 ~~~~~~~~
@@ -440,9 +447,10 @@ traffic runs through the centre: 64 commit bits up from the receive band, 96
 lane and valid bits up to the transmit band, and the ratio and broadcast
 nets.
 
-Each bank pair's first crossbar stage (its copy of the lane selects, the
-128:1 picks and the 48 X1 registers, about 0.1 mm2 with scan flops) fills a
-band east of its pair, as tall as the pair, with one stripe for each lane
+Each bank pair's first crossbar stage (its copy of the lane selects with
+their clock gates, the 128:1 picks and the 48 X1 registers, about 0.1 mm2
+with scan flops) fills a band east of its pair at a cell density of 0.45,
+as tall as the pair, with one stripe for each lane
 at the same place in every band and a free gap beside every second stripe
 for the buffers of the capture bits. The bands hold the stage at a routable
 density; a tight group at each channel mouth overflowed a fifth of the die
@@ -457,28 +465,99 @@ broadcast keeps 1.2 ns of setup slack in reserve for the first late change.
 The schedule read-back mux (about 600 cells), which takes 32 of the 640
 bits of an entry to the AHB-Lite read data, stands in a 60 um strip along the
 schedule column's west side, where each channel's read data come out. The
-reset synchronizer stands west of that strip, three tenths of the way from
+reset synchronizer stands west of that strip, four tenths of the way from
 the centre toward the reset pin, so that both the raw reset from the pin
-and the synchronized reset to every flop meet one core period.
+and the synchronized reset to every flop meet one core period. The raw reset
+reaches it over three ``sg13g2_buf_16`` repeaters at the clock trunk's
+spacing and wire rule.
 
 Clock, power and test
 ---------------------
 
-The core clock root is at the die centre, with leaf clusters of at most 7
-sinks. The cells allow a fanout of 8, and the spare sink lets an ECO flop
-join a leaf. Clock gates are ``sg13g2_slgcp_1`` behind the wrapper
-``tdm_clock_gate``, with the test enable on ``scan_en``. The fabric clock has
-its own small tree in the AHB corner. The targets are 150 ps of register
-skew and 1.6 ns of insertion delay at the slow corner. The east clock pin
-lies 4.9 mm from the farthest register, which at the slow corner's 0.35 ns a
-millimetre of trunk sets a floor of about 1.9 ns. Both targets are listed as
-open. An SRAM's clock pin hangs one buffer above its leaf where that buffer
-has a spare load and stands within 150 um, and a leaf that drives only SRAM
-clock pins takes its clock one level higher where it can, so that the SRAM
-is clocked before the registers around it. The 1,408 registers that take
-the SRAMs' read data get their clock through one more buffer than their
-leaf, because the read takes 5.3 ns of the 6.25 ns period at the slow
-corner.
+The core clock enters at its pin on the east edge. A trunk of two
+``sg13g2_buf_16`` stages, routed on Metal4 and Metal5 at twice the width and
+spacing, takes it 2.1 mm to the tree's centre, which is the weighted centre
+of the registers (about 1,518 um, 1,337 um from the core's lower left
+corner). The trunk's stage length comes from the slow-corner sweep of
+repeater spacing (``scripts/repeater_spacing.py``): on that rule
+``sg13g2_buf_16`` gives its least delay, 0.13 to 0.14 ns a millimetre, at
+stages of 2.5 to 2.9 mm with a slew under 0.3 ns, where stages of 450 um
+cost 0.35 to 0.40 ns a millimetre. Below the centre the tree builder
+balances every register, the gated ones included, with leaf clusters of at
+most 7 sinks. The cells allow a fanout of 8, and the spare sink lets an ECO
+flop join a leaf. Before the tree is built, every clock gate is placed at
+the centre of the registers it drives, so that the gated net, which toggles
+only while the gate is open, carries the long wires. The builder also
+makes the trees behind the gates, each gate standing above its registers by
+the delay of its own branch. The fabric clock has its own small tree in the
+AHB corner.
+
+Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``tdm_clock_gate``,
+with the test enable on ``scan_en``. A register is gated where it is
+clocked far more often than it loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - gate enable
+     - registers a gate
+     - gates
+   * - ratio shadows (96 receive, 96 transmit, 6 bits each)
+     - accepted write to that shadow, or reset
+     - 6
+     - 192
+   * - control word, page-ready bits
+     - accepted write to that register, or reset
+     - 3, 4
+     - 2
+   * - receive and transmit ratio registers (6 bits a pin)
+     - restart of the direction, or reset
+     - 6
+     - 192
+   * - receive holding flops, per pin, half and group of at most 7 slots
+     - strobe of the filling half while the pin's counter is in the group
+     - 5 to 7
+     - 768
+   * - crossbar select copies, per pair and lane
+     - lane valid and its X2 code naming the pair (cycle 4)
+     - 7
+     - 288
+   * - transmit frame buffer, per half, slot, parity and lane group
+     - write of that half, slot and parity (cycle 9)
+     - 24
+     - 416
+
+The request, response, handshake, sticky-status and SRAM-request registers
+of the register file stay on the free clock, because transfers and hardware
+load them. A gate whose registers have an asynchronous reset also opens
+while the reset is asserted, so that a simulation that starts in reset
+loads the reset values.
+
+Each SRAM takes its clock through one ``sg13g2_buf_4`` from the first net
+up its read registers' tree that leads them by 1.2 ns with placement's
+wires and keeps a load to spare, and a weaker driver of that net becomes
+``sg13g2_buf_8``. With routed wires the SRAMs are clocked 0.83 to 1.93 ns
+before their channel's registers; the leads over 1.5 ns are those of SRAMs
+whose tap lies on the trunk. The lead is a deliberate offset, sized by the
+SRAMs' address and data hold times of up to 1.06 ns at the slow corner
+against about 0.35 ns of clock-to-output.
+The read data then have the lead in hand against the period, where the read
+takes 5.3 to 5.5 ns of the 6.25 ns at the slow corner, so the read
+registers need no later clock. The address and data registers have over
+4 ns of setup slack to give up.
+
+The targets are 150 ps of register skew in each balanced group and 1.6 ns
+of insertion delay at the slow corner. The clock report measures the
+balanced registers (every register of a clock except the deliberate
+offsets) apart from the SRAM offsets, which it holds against their intended
+lead. The insertion floor follows from measured stages: 0.64 ns of wire for
+the 4.9 mm from the pin to the farthest register at the best rate of 0.13 ns
+a millimetre, and six levels of fanout 7 (7 to the fifth power is below
+25,098 registers) at the 0.17 ns a level measured on release 1.0's leaves,
+so about 1.7 ns for a free register and 2.0 ns behind a clock gate (0.3 ns),
+above the 1.6 ns target. The built tree's figures are in the closure notes,
+and both targets are listed as open.
 
 Constants come from tie cells placed among their loads, at most 8 loads a
 tie within 30 um, and no constant net is buffered.

@@ -265,6 +265,69 @@ Runs
      -
      - 0
      - 2,856,508
+   * - 26
+     - a1575cd, clean clone
+     - release 1.0 rebuilt, power check only: 148.18 mW
+     -
+     -
+     -
+     - 189 gcells
+     -
+     -
+   * - 27
+     - 5316334 with the first 1.1 RTL (not committed)
+     - first netlist of release 1.1 on the 1.0 flow, to GDS, eco1 and eco2 stages (42 and 758 cells added), power check only: 129.31 mW
+     - +0.109
+     - 0
+     - +0.095
+     - 420 gcells
+     - 0
+     -
+   * - 28
+     - e2970e2 to a94b6b9, separate build folders
+     - clock tree attempts 1 to 3 at placement, leaf slew aims, band density and raw reset builds (``08_power.rst``); power check of one build: 103.31 mW
+     - -0.097 to +0.116
+     -
+     - +0.074 to +0.101
+     - 283 to 1,289 gcells
+     - 0
+     -
+   * - 29
+     - a94b6b9, 8ece440
+     - release 1.1 base to GDS (8ece440 renames the raw reset's nets only), eco1 and eco2 stages (44 and 688 cells added)
+     - +0.116
+     - 0
+     - +0.090
+     - 361 gcells
+     - 0
+     - 2,887,360
+   * - 30
+     - 2966f3e (layout of 8ece440)
+     - base, whole sign-off with --record: SIGNOFF PASS, 29 checks, 101.05 mW
+     - +0.111
+     - 0
+     - +0.100
+     - 361 gcells
+     - 0
+     - 2,887,360
+   * - 31
+     - 2966f3e
+     - eco1, sign-off of frozen, equiv, rtl, slack, electrical, power and goals with --record: SIGNOFF FAIL on goals it could not measure, 101.09 mW, 44 cells added
+     - +0.111
+     -
+     - +0.100
+     -
+     - 0
+     -
+   * - 32
+     - 2966f3e
+     - eco2, the same checks: SIGNOFF FAIL on goals it could not measure, 101.21 mW, 688 cells added
+     - +0.109
+     -
+     - +0.100
+     -
+     - 0
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -273,5 +336,6 @@ extracted parasitics. Run 01's slack is the synthesis estimate at 32 slots.
 From run 05 on, the flow times both corners as sign-off does, and the
 figures are the flow's final timing unless a run is a sign-off run. Runs 05
 to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
-``06_late_changes.rst``, and runs 17 to 22, 24 and 25 (the rebuild from a
-clean clone and the release runs) in ``07_release.rst``.
+``06_late_changes.rst``, runs 17 to 22, 24 and 25 (the rebuild from a
+clean clone and the release runs) in ``07_release.rst``, and runs 26 on
+(release 1.1) in ``08_power.rst``.

@@ -25,11 +25,11 @@ piddock_tdm_eco1,core_area_um2,7.22081e+06
 piddock_tdm_eco1,die_area_um2,7.33829e+06
 piddock_tdm_eco1,excepted_endpoints,522
 piddock_tdm_eco1,exceptions,12
-piddock_tdm_eco1,hold_slack_ns,0.094065
+piddock_tdm_eco1,hold_slack_ns,0.100386
 piddock_tdm_eco1,max_delays_ns,6.25
 piddock_tdm_eco1,period_ns,6.25
-piddock_tdm_eco1,power_mw,148.198
-piddock_tdm_eco1,setup_slack_ns,0.008316
+piddock_tdm_eco1,power_mw,101.086
+piddock_tdm_eco1,setup_slack_ns,0.111274
 piddock_tdm_eco1,synth_cells,120391
 piddock_tdm_eco1,timed_endpoints,171988
 piddock_tdm_eco1,wire_length_um,1.34929e+07
@@ -42,11 +42,11 @@ piddock_tdm_eco2,core_area_um2,7.22081e+06
 piddock_tdm_eco2,die_area_um2,7.33829e+06
 piddock_tdm_eco2,excepted_endpoints,522
 piddock_tdm_eco2,exceptions,12
-piddock_tdm_eco2,hold_slack_ns,0.094437
+piddock_tdm_eco2,hold_slack_ns,0.099987
 piddock_tdm_eco2,max_delays_ns,6.25
 piddock_tdm_eco2,period_ns,6.25
-piddock_tdm_eco2,power_mw,148.362
-piddock_tdm_eco2,setup_slack_ns,0.008315
+piddock_tdm_eco2,power_mw,101.21
+piddock_tdm_eco2,setup_slack_ns,0.109342
 piddock_tdm_eco2,synth_cells,121844
 piddock_tdm_eco2,timed_endpoints,171988
 piddock_tdm_eco2,wire_length_um,1.35812e+07
