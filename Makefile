@@ -19,7 +19,7 @@ help:
 	@echo "         check-floorplan check-scan check-four-state check-utilization check-clocks"
 	@echo "         cts global-route route final gds picture-final power-sources"
 	@echo "         check-route check-grid-em equiv-synth equiv-final early ci signoff"
-	@echo "         views REVISION=base|eco1|eco2"
+	@echo "         views REVISION=base|eco1|eco2, report-overflow REVISION=base|eco1|eco2"
 
 # rtl lint at the built size and at both ends of the SLOTS range
 lint:
@@ -104,6 +104,16 @@ check-route: $(FLOW_BUILD)/final/$(DESIGN).def
 # a spare load on the clock leaves of the registers that the planned changes touch
 check-leaves: $(FLOW_BUILD)/final/$(DESIGN).def
 	LEAF_DEF=$< openroad -threads 4 -no_splash -exit scripts/leaf_spares.tcl
+
+# gcells over capacity on a fresh global route of a routed revision, with the flow's layers and
+# adjustments (REVISION=base|eco1|eco2)
+.PHONY: report-overflow
+report-overflow: $(LAYOUT_DB)
+	mkdir -p $(CHECKS_BUILD)/overflow
+	ROUTED_DB=$< OVERFLOW_REPORT=$(CHECKS_BUILD)/overflow/$(REVISION).rpt \
+	    $(PNR) -log $(CHECKS_BUILD)/overflow/$(REVISION).log scripts/route_overflow.tcl > /dev/null \
+	    || { tail -5 $(CHECKS_BUILD)/overflow/$(REVISION).log; exit 1; }
+	python3 scripts/congestion_summary.py $(CHECKS_BUILD)/overflow/$(REVISION).rpt 6
 
 # what every landing runs (the README's test command)
 ci:
