@@ -328,6 +328,15 @@ Runs
      -
      - 0
      -
+   * - 33
+     - c0e4d83 (layout of run 29)
+     - eco1, whole sign-off with --record: SIGNOFF PASS, 30 checks, 101.09 mW; mutants 28 of 30 (a new equivalent survivor, the transmit slot counter's reset), control 16 of 20
+     - +0.111
+     - 0
+     - +0.100
+     - 543 gcells (fresh global route of the routed revision)
+     - 0
+     - 2,887,736
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
