@@ -337,6 +337,15 @@ Runs
      - 543 gcells (fresh global route of the routed revision)
      - 0
      - 2,887,736
+   * - 34
+     - c0e4d83, clean clone
+     - base rebuilt from an empty build folder (same DEF as run 29), release sign-off: SIGNOFF PASS, 30 checks, record within 2% of run 30's rows
+     - +0.111
+     - 0
+     - +0.100
+     - 283 gcells (fresh global route of the routed revision)
+     - 0
+     - 2,887,360
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
