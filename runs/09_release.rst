@@ -1,0 +1,88 @@
+Runs 33 on: whole and release runs of release 1.1
+==================================================
+
+How it was run
+--------------
+
+Runs 33 and 35 ran in the project's build folder on the layouts of run 29.
+Run 34 ran in a clone of commit c0e4d83 whose ``build`` linked to an empty
+folder. There the steps of ``make signoff RELEASE=1`` that come before the
+first sign-off (``make gds power-sources``, then each late change's stage,
+frozen table and limits) ran first, beside run 33, in 43 minutes. The
+clone's final DEF files are the same files as the project folder's (MD5
+sums 09c8ca51 for the base, 5835efc7 for ``eco1``, 28e0fa9a for ``eco2``),
+and the frozen tables and limits that the clone wrote again equal the
+committed ones (its working tree stayed clean). The GDS files differ in
+their time stamps only.
+
+The sign-off steps of the target then ran one at a time instead of as one
+``make`` call, so that each run could start as soon as the one before it
+ended and the own checks could share the first minutes of the next run.
+The commands are those of the target.
+
+A whole run takes 84 to 95 minutes on this machine, against 48 to 58 for
+release 1.0's runs, with every check slower by about the same factor
+(mutants 1,911 s against 474 s). Its memory reached 45.5 GB of 47 GB with
+nothing beside it (run 33, sampled every 30 seconds), so one sign-off ran
+at a time.
+
+Run 33: ``eco1``, whole, with ``--record``
+------------------------------------------
+
+SIGNOFF PASS, 30 checks passed, in 94 minutes
+(``excerpts/33_signoff_eco1_record.txt``). The run wrote ``eco1``'s rows of
+``signoff.csv``. Cell area, wire length, timed endpoints and synthesized
+cells had still been release 1.0's there, 1.4% to 2.4% away from 1.1's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco1``, run 31 (partial)
+     - ``eco1``, run 33 (whole)
+   * - setup, hold (worst mode and corner)
+     - +0.111 ns, +0.100 ns
+     - +0.111 ns, +0.100 ns
+   * - power on the workload
+     - 101.09 mW
+     - 101.09 mW
+   * - cells added, removed, resized, moved (limit 1,601 each)
+     - 44, 19, 9, 3
+     - 44, 19, 9, 3
+   * - bench, coverage
+     - not run
+     - 16 of 16 runs, 100% lines and branches
+   * - mutants, control mutants
+     - not run
+     - 28 of 30, 16 of 20
+   * - DRC (main rules), LVS, static drop
+     - not run
+     - clean, clean, 0.167% (VDD) and 0.080% (VSS)
+   * - router violations, wire length
+     - not run
+     - 0, 13.82 m
+
+Two mutants survived the mutant check, which still passed (93.3% against
+85%). Both remove a reset: ``u_sequencer.entry_s3``, listed since release
+1.0, and ``u_tx.g_pin[17].count``, a transmit pin's slot counter, which the
+draw of this revision reached for the first time in a recorded run. The
+counter's mutant is equivalent. The boundary pulse is the transmit restart
+itself, so the counter loads 0 on the same edge that sets ``tx_live`` from
+``running``, and ``tx_data`` loads 0 while ``tx_live`` is 0. A stale count
+therefore never reaches a port. In run 34 the same draw on the base proved
+both mutants equivalent within the check's time, so each survives only where
+its proof runs out of time. Both stand in ``signoff/pending``.
+
+Run 34: base, release bars, clean clone
+---------------------------------------
+
+SIGNOFF PASS, 30 checks passed, in 84 minutes
+(``excerpts/34_signoff_base_release.txt``). The record check compared all 19
+of the base's figures with run 30's rows and found each within 2%: setup
++0.111 ns, hold +0.100 ns, power 101.05 mW, cell area 2,887,360 um2, wire
+length 13.82 m. The mutant check caught 30 of 30 with 6 more proved
+equivalent, and 16 of 20 control mutants, whose four survivors are the two
+listed schedule SRAM read enables and the two listed clock gate enables.
+DRC (main rules) and LVS are clean and the static drop is 0.167%. The
+release run leaves the kit's extra DRC rules out at this size, and no fault
+is configured for it.
