@@ -341,7 +341,8 @@ crossings and routing checks were not run on the 1.1 layouts. In
 their other rows are still release 1.0's, so a whole run of ``eco1`` or
 ``eco2`` must record again before its record check can pass
 (``excerpts/31_signoff_eco1_partial.txt``,
-``excerpts/32_signoff_eco2_partial.txt``).
+``excerpts/32_signoff_eco2_partial.txt``). Their whole runs followed as runs 33 and 35
+(``09_release.rst``).
 
 Own checks
 ----------

@@ -355,5 +355,7 @@ From run 05 on, the flow times both corners as sign-off does, and the
 figures are the flow's final timing unless a run is a sign-off run. Runs 05
 to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
 ``06_late_changes.rst``, runs 17 to 22, 24 and 25 (the rebuild from a
-clean clone and the release runs) in ``07_release.rst``, and runs 26 on
-(release 1.1) in ``08_power.rst``.
+clean clone and the release runs) in ``07_release.rst``, runs 26 to 32
+(release 1.1) in ``08_power.rst``, and runs 33 on (whole and release runs
+of release 1.1) in ``09_release.rst``. The overflow of runs 33 and 34 is
+that of ``make report-overflow`` on the routed revision.
