@@ -86,3 +86,35 @@ listed schedule SRAM read enables and the two listed clock gate enables.
 DRC (main rules) and LVS are clean and the static drop is 0.167%. The
 release run leaves the kit's extra DRC rules out at this size, and no fault
 is configured for it.
+
+The base's own checks then ran in the clone with the target's command
+(``make -k check-floorplan check-route check-scan check-four-state
+check-utilization check-clocks check-grid-em check-leaves equiv-final``),
+beside the first 24 minutes of run 35:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - floorplan and scan targets
+     - pass
+   * - route check
+     - pass: 0 router violations, setup +0.116 ns, hold +0.090 ns (flow), no limit violator
+   * - scan shift simulation
+     - pass: 48 chains, 25,098 flops, 549 shifts
+   * - four-state simulation
+     - pass
+   * - utilization
+     - pass: 56.69% at the start of placement
+   * - clock report
+     - fails on the rows that ``signoff/pending`` lists: 531.5 ps of skew, 3.262 ns of insertion, seven SRAM leads over 1.5 ns (slow corner); read paths +0.976 and +1.084 ns
+   * - grid current density
+     - pass: 29.1% of the limit at most (Metal1, VSS)
+   * - spare clock loads
+     - pass
+   * - equivalence of the routed netlist with the RTL
+     - pass (EQUIVALENT)
+
+The target exits with an error because of the clock report, as in release
+1.0.
