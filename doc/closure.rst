@@ -9,59 +9,74 @@ scripted stage on the routed database of the revision before it, with the
 clock tree, macros, grid and pins unchanged. Release 1.1 adds the clock
 gates of commit 2fada91 and a clock tree built by the project's script (an
 own trunk to the centre of the sinks, the builder below it, SRAMs on a
-designed lead). Figures come from sign-off runs (``signoff run``): a whole
-run of the base, and runs of the checks that a late change moves (frozen
-figures, equivalence, RTL, slack, electrical limits, power, goals) for
-``eco1`` and ``eco2``. Figures marked as the flow's own come from its final
-timing at sign-off's corners with the flow's extraction.
+designed lead). Figures come from whole sign-off runs (``signoff run``)
+with ``--record`` of the base and ``eco1``, a run with the release bars of
+the base from a clean clone, and, for ``eco2``, a run of the checks that a
+late change moves (run 32), because its whole run (run 35) ran out of
+memory. Figures marked as the flow's own come from its
+final timing at sign-off's corners with the flow's extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base (run 30, whole)
-     - ``eco1`` (run 31, partial)
-     - ``eco2`` (run 32, partial)
+     - base (runs 30 and 34)
+     - ``eco1`` (run 33)
+     - ``eco2`` (runs 32 and 35)
    * - sign-off
-     - SIGNOFF PASS, 29 checks (``--record``)
-     - SIGNOFF FAIL: 6 of the 7 checks passed; goals could not judge throughput and die area, whose checks were not in the run (power and frozen-figure goals passed)
-     - SIGNOFF FAIL: 6 of the 7 checks passed; goals could not judge throughput and die area, whose checks were not in the run (power and frozen-figure goals passed)
+     - SIGNOFF PASS, 29 checks (``--record``); SIGNOFF PASS, 30 checks (``--release``)
+     - SIGNOFF PASS, 30 checks (``--record``)
+     - run 35 (whole, ``--record``) stopped by lack of memory after 51 minutes; the 16 checks that had ended passed
    * - setup slack, worst mode and corner
      - +0.111 ns
      - +0.111 ns
-     - +0.109 ns
+     - +0.109 ns (run 32)
    * - hold slack, worst mode and corner
      - +0.100 ns
      - +0.100 ns
-     - +0.100 ns
+     - +0.100 ns (run 32)
    * - power on the workload (goal 125.0 mW)
      - 101.05 mW
      - 101.09 mW
-     - 101.21 mW
+     - 101.21 mW (run 32)
    * - static IR drop (limit 2%)
      - 0.167%
-     - not run
-     - not run
+     - 0.167%
+     - not run on 1.1
    * - DRC (main rules), LVS
-     - clean, clean; 0.167%
-     - not run
-     - not run
-   * - global route, gcells over capacity (the flow's own)
-     - 361 (open)
-     - incremental on the base's routes, 108 nets rerouted
-     - incremental on ``eco1``'s, 1,899 nets rerouted
+     - clean, clean
+     - clean, clean
+     - not run on 1.1
+   * - global route, gcells over capacity
+     - 361 at the flow's stage; 283 on a fresh global route of the routed revision (open)
+     - 543 on a fresh global route of the routed revision (open)
+     - 578 on a fresh global route of the routed revision (open)
    * - detailed route, router violations
      - 0
      - 0
      - 0
-   * - cells added, removed, resized, moved (limit 1,599 and 1,600 each)
+   * - cells added, removed, resized, moved (sign-off's limit 1,601 each)
      -
      - 44, 19, 9, 3
-     - 688, 0, 3, 0
+     - 688, 0, 3, 0 (run 32)
    * - balanced-register skew, insertion at the slow corner (clock report)
      - 531.5 ps, 3.262 ns (open)
      - 531.7 ps, 3.262 ns (open)
      - 528.5 ps, 3.262 ns (open)
+
+A late change's stage routes its new and moved nets incrementally on the
+routes of the revision before it, which gives no overflow figure of its own.
+``make report-overflow`` therefore drops a routed revision's detailed routes
+and routes it again globally with the flow's layers, adjustments and
+timing, without writing the database. On the base this gives 283 gcells
+against the stage's 361; the routed database differs from the stage's by
+the antenna and timing repairs made after it. The late changes' figures are
+higher. Their worst tiles are the west edge (x 0 um, y 400 to 600 um, as on
+the base but with 51 gcells in place of 31) and two tiles in the centre
+(x 1,800 to 2,000 um, y 1,100 um) that the base's worst list does not
+contain, crossed by the schedule SRAMs' data registers, the crossbar picks
+and the sequencer's lane selects (``make report-overflow``, six worst
+tiles).
 
 The base's clock tree (clock report on run 29's layout, slow corner):
 
@@ -107,14 +122,19 @@ Open items
   (``runs/08_power.rst``); the floor from measured stages is about 1.7 ns
   for a free register and 2.0 ns behind a clock gate. Seven SRAMs lead by
   more than the intended 1.5 ns.
-* Global route leaves 361 gcells over capacity on the base. The detailed
-  router clears them with no violation.
+* Global route leaves gcells over capacity on every revision (figures
+  above). The detailed router clears them with no violation.
 * Two control mutants of a schedule SRAM's read enable during an AHB-Lite
-  write survive, because no port sees that read. The mutant that removes the
-  reset of ``u_sequencer.entry_s3`` is equivalent (README, section Open
-  items) and may survive where its proof does not finish in time.
+  write and two of clock gate enables survive, because no port sees their
+  effect. The mutants that remove the resets of ``u_sequencer.entry_s3`` and
+  of a transmit pin's slot counter are equivalent (README, section Open
+  items) and survive where their proofs do not finish in time, as on
+  ``eco1`` in run 33.
+* On ``eco1`` and ``eco2`` the first change's two flops fill one
+  alignment-loop clock leaf to its 8 loads.
 * The kit's extra DRC rules and the density rules were not run.
 
-The records are ``runs/08_power.rst`` for release 1.1, and
+The records are ``runs/08_power.rst`` and ``runs/09_release.rst`` for
+release 1.1, and
 ``runs/05_closure.rst``, ``runs/06_late_changes.rst`` and
 ``runs/07_release.rst`` for release 1.0.

@@ -118,3 +118,26 @@ beside the first 24 minutes of run 35:
 
 The target exits with an error because of the clock report, as in release
 1.0.
+
+Run 35: ``eco2``, whole, with ``--record``, out of memory
+----------------------------------------------------------
+
+The run started as run 34 ended, with nothing else running after the
+base's own checks had finished 24 minutes in. After 51 minutes the kernel
+stopped one of sign-off's processes for lack of memory (``Out of memory:
+Killed process ... (python3) ... anon-rss:19577472kB``), and the run ended
+with no verdict and no record. Used memory had reached 45.6 GB at 43
+minutes and 48.3 GB, the whole machine, at 50 minutes. The base and
+``eco1`` had peaked at 45.5 GB at about the same point of their runs, and
+``eco2`` has 688 more cells.
+
+The 16 checks that had ended all passed: lock, design, size, bench (16 of
+16 runs), structure, coverage, placement, equiv, antenna, rtl, frozen (7
+of 7 items), crossings, grid, gatesim, mutants and power. The mutant check
+caught 29 of 30 (4 more proved equivalent) and 16 of 20 control mutants.
+Its survivors are ``u_sequencer.entry_s3``'s reset and the four listed
+control mutants, and this time the transmit slot counter's reset mutant was
+proved equivalent. Macros, parasitics, slack, corners, electrical, timing
+audits, DRC, LVS, IR drop and routing did not end, and ``eco2``'s rows of
+``signoff.csv`` other than power, setup, hold and period are still release
+1.0's.

@@ -346,6 +346,15 @@ Runs
      - 283 gcells (fresh global route of the routed revision)
      - 0
      - 2,887,360
+   * - 35
+     - 8e8867c (layout of run 29)
+     - eco2, whole sign-off with --record: stopped by lack of memory after 51 minutes, no verdict; the 16 checks that had ended passed (mutants 29 of 30, control 16 of 20)
+     -
+     -
+     -
+     - 578 gcells (fresh global route of the routed revision)
+     -
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -357,5 +366,5 @@ to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
 ``06_late_changes.rst``, runs 17 to 22, 24 and 25 (the rebuild from a
 clean clone and the release runs) in ``07_release.rst``, runs 26 to 32
 (release 1.1) in ``08_power.rst``, and runs 33 on (whole and release runs
-of release 1.1) in ``09_release.rst``. The overflow of runs 33 and 34 is
+of release 1.1) in ``09_release.rst``. The overflow of runs 33 to 35 is
 that of ``make report-overflow`` on the routed revision.
