@@ -21,10 +21,10 @@ ended and the own checks could share the first minutes of the next run.
 The commands are those of the target.
 
 A whole run takes 84 to 95 minutes on this machine, against 48 to 58 for
-release 1.0's runs, with every check slower by about the same factor
-(mutants 1,911 s against 474 s). Its memory reached 45.5 GB of 47 GB with
-nothing beside it (run 33, sampled every 30 seconds), so one sign-off ran
-at a time.
+release 1.0's runs, and every check is slower (in run 34 bench 174 s
+against 70 s, mutants 1,911 s against 474 s). Its memory use reached 44.4
+GiB of the machine's 47.2 GiB in run 33, sampled every 30 seconds after
+the clone's build had ended, so one sign-off ran at a time.
 
 Run 33: ``eco1``, whole, with ``--record``
 ------------------------------------------
@@ -126,9 +126,9 @@ The run started as run 34 ended, with nothing else running after the
 base's own checks had finished 24 minutes in. After 51 minutes the kernel
 stopped one of sign-off's processes for lack of memory (``Out of memory:
 Killed process ... (python3) ... anon-rss:19577472kB``), and the run ended
-with no verdict and no record. Used memory had reached 45.6 GB at 43
-minutes and 48.3 GB, the whole machine, at 50 minutes. The base and
-``eco1`` had peaked at 45.5 GB at about the same point of their runs, and
+with no verdict and no record. Used memory had reached 44.6 GiB at 45
+minutes and 47.2 GiB, the whole machine, at 51 minutes. The base and
+``eco1`` had peaked at 44.4 GiB at about the same point of their runs, and
 ``eco2`` has 688 more cells.
 
 The 16 checks that had ended all passed: lock, design, size, bench (16 of
