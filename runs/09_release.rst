@@ -141,3 +141,17 @@ proved equivalent. Macros, parasitics, slack, corners, electrical, timing
 audits, DRC, LVS, IR drop and routing did not end, and ``eco2``'s rows of
 ``signoff.csv`` other than power, setup, hold and period are still release
 1.0's.
+
+Run 36: ``eco2``, whole, with ``--record`` on 8 cores, stopped
+---------------------------------------------------------------
+
+Run 35 was repeated with ``signoff run -j 8``, so that fewer checks run at
+once. Used memory peaked at 39.9 GiB (57 minutes in), against 47.2 GiB in
+run 35. The run was stopped by hand after 107 minutes, at the end of the
+session's time, with only the routing check still running. Every check
+that had ended passed: lock, design, size, structure, bench (16 of 16),
+coverage, equiv, rtl, frozen, placement, grid, antenna, power, LVS, macros,
+DRC (main rules), gatesim, parasitics, electrical, slack, corners,
+crossings, mutants, exceptions, clocks, constrained, sdc and IR drop. It
+wrote no verdict and no record, because it never ended. A whole run of
+``eco2`` on 8 cores therefore fits in memory and takes over 107 minutes.

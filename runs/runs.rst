@@ -355,6 +355,15 @@ Runs
      - 578 gcells (fresh global route of the routed revision)
      -
      -
+   * - 36
+     - 0bceeab (layout of run 29)
+     - eco2, whole sign-off with --record on 8 cores: peak 39.9 GiB; stopped by hand after 107 minutes with only routing left, every ended check passed; no verdict
+     -
+     -
+     -
+     - 578 gcells (fresh global route of the routed revision)
+     -
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
