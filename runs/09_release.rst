@@ -155,3 +155,61 @@ DRC (main rules), gatesim, parasitics, electrical, slack, corners,
 crossings, mutants, exceptions, clocks, constrained, sdc and IR drop. It
 wrote no verdict and no record, because it never ended. A whole run of
 ``eco2`` on 8 cores therefore fits in memory and takes over 107 minutes.
+
+Runs 37 on: another machine
+---------------------------
+
+From run 37 on the project ran on another machine with the same tool
+versions (``tools/README.rst``), 15 cores and 47 GiB of memory, whose build
+folders started empty. ``make gds power-sources``, then each late change's
+stage, frozen table and limits rebuilt all three revisions in 10 minutes,
+in the project's folder and, beside it, in a second clone of commit
+9af26ef. Both gave the final DEF files of run 29 again (MD5 sums 09c8ca51,
+5835efc7 and 28e0fa9a), and the frozen tables and limits that they wrote
+equal the committed ones (both working trees stayed clean). Used memory
+was sampled every 30 seconds, with the three processes that held the most.
+
+Run 37: ``eco2``, whole, with ``--record`` on 8 cores
+-----------------------------------------------------
+
+``signoff run signoff/piddock_tdm_eco2.toml --record -j 8``: SIGNOFF PASS,
+30 checks passed, in 54 minutes (``excerpts/37_signoff_eco2_record.txt``).
+Used memory peaked at 39.8 GiB, 28 minutes in, while the clock reports and
+hand-off views of the late changes ran in the second clone; one of
+sign-off's python3 processes held 16 to 19 GiB from the eighth minute to
+the end. The run wrote ``eco2``'s rows of ``signoff.csv``; four of them
+had still been release 1.0's: cell area 2,856,500 um2 (now 2,896,470),
+synthesized cells 121,844 (now 120,809), timed endpoints 171,988 (now
+175,738) and wire length 13.58 m (now 13.89 m).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco2``, run 32 (partial)
+     - ``eco2``, run 37 (whole)
+   * - setup, hold (worst mode and corner)
+     - +0.109 ns, +0.100 ns
+     - +0.109 ns, +0.100 ns
+   * - power on the workload
+     - 101.21 mW
+     - 101.21 mW
+   * - cells added, removed, resized, moved (limit 1,601 each)
+     - 688, 0, 3, 0
+     - 688, 0, 3, 0
+   * - bench, coverage
+     - not run
+     - 16 of 16 runs, 100% lines and branches
+   * - mutants, control mutants
+     - not run
+     - 30 of 30 (5 more proved equivalent), 16 of 20
+   * - DRC (main rules), LVS, static drop
+     - not run
+     - clean, clean, 0.167% (VDD) and 0.080% (VSS)
+   * - router violations, wire length
+     - not run
+     - 0, 13.89 m
+
+The four control survivors are the two listed schedule SRAM read enables
+and the two listed clock gate enables. Both reset mutants that survived
+elsewhere for lack of time were proved equivalent in this run.

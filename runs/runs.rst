@@ -364,6 +364,15 @@ Runs
      - 578 gcells (fresh global route of the routed revision)
      -
      -
+   * - 37
+     - 9af26ef (eco2 rebuilt from an empty build folder, same DEF as run 29)
+     - eco2, whole sign-off with --record on 8 cores: SIGNOFF PASS, 30 checks, 101.21 mW, 54 minutes, peak 39.8 GiB; mutants 30 of 30, control 16 of 20
+     - +0.109
+     - 0
+     - +0.100
+     - 578 gcells (fresh global route of the routed revision)
+     - 0
+     - 2,896,470
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -375,5 +384,5 @@ to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
 ``06_late_changes.rst``, runs 17 to 22, 24 and 25 (the rebuild from a
 clean clone and the release runs) in ``07_release.rst``, runs 26 to 32
 (release 1.1) in ``08_power.rst``, and runs 33 on (whole and release runs
-of release 1.1) in ``09_release.rst``. The overflow of runs 33 to 35 is
+of release 1.1) in ``09_release.rst``. The overflow of runs 33 to 37 is
 that of ``make report-overflow`` on the routed revision.

@@ -37,7 +37,7 @@ piddock_tdm_eco2,bench_rx_bits_per_cycle,48
 piddock_tdm_eco2,bench_steady_end_ns,157262
 piddock_tdm_eco2,bench_steady_start_ns,147512
 piddock_tdm_eco2,bench_tx_bits_per_cycle,48
-piddock_tdm_eco2,cell_area_um2,2.8565e+06
+piddock_tdm_eco2,cell_area_um2,2.89647e+06
 piddock_tdm_eco2,core_area_um2,7.22081e+06
 piddock_tdm_eco2,die_area_um2,7.33829e+06
 piddock_tdm_eco2,excepted_endpoints,522
@@ -47,6 +47,6 @@ piddock_tdm_eco2,max_delays_ns,6.25
 piddock_tdm_eco2,period_ns,6.25
 piddock_tdm_eco2,power_mw,101.21
 piddock_tdm_eco2,setup_slack_ns,0.109342
-piddock_tdm_eco2,synth_cells,121844
-piddock_tdm_eco2,timed_endpoints,171988
-piddock_tdm_eco2,wire_length_um,1.35812e+07
+piddock_tdm_eco2,synth_cells,120809
+piddock_tdm_eco2,timed_endpoints,175738
+piddock_tdm_eco2,wire_length_um,1.38933e+07
