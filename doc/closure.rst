@@ -10,10 +10,9 @@ clock tree, macros, grid and pins unchanged. Release 1.1 adds the clock
 gates of commit 2fada91 and a clock tree built by the project's script (an
 own trunk to the centre of the sinks, the builder below it, SRAMs on a
 designed lead). Figures come from whole sign-off runs (``signoff run``)
-with ``--record`` of the base and ``eco1``, a run with the release bars of
-the base from a clean clone, and, for ``eco2``, a run of the checks that a
-late change moves (run 32), because its whole run (run 35) ran out of
-memory. Figures marked as the flow's own come from its
+with ``--record`` of each revision (``eco2``'s on 8 cores, run 37, after
+run 35 at the default parallelism ran out of memory) and a run with the
+release bars of the base from a clean clone. Figures marked as the flow's own come from its
 final timing at sign-off's corners with the flow's extraction.
 
 .. list-table::
@@ -22,31 +21,31 @@ final timing at sign-off's corners with the flow's extraction.
    * - figure
      - base (runs 30 and 34)
      - ``eco1`` (run 33)
-     - ``eco2`` (runs 32 and 35)
+     - ``eco2`` (run 37)
    * - sign-off
      - SIGNOFF PASS, 29 checks (``--record``); SIGNOFF PASS, 30 checks (``--release``)
      - SIGNOFF PASS, 30 checks (``--record``)
-     - run 35 (whole, ``--record``) stopped by lack of memory after 51 minutes; the 16 checks that had ended passed
+     - SIGNOFF PASS, 30 checks (``--record``, 8 cores)
    * - setup slack, worst mode and corner
      - +0.111 ns
      - +0.111 ns
-     - +0.109 ns (run 32)
+     - +0.109 ns
    * - hold slack, worst mode and corner
      - +0.100 ns
      - +0.100 ns
-     - +0.100 ns (run 32)
+     - +0.100 ns
    * - power on the workload (goal 125.0 mW)
      - 101.05 mW
      - 101.09 mW
-     - 101.21 mW (run 32)
+     - 101.21 mW
    * - static IR drop (limit 2%)
      - 0.167%
      - 0.167%
-     - not run on 1.1
+     - 0.167%
    * - DRC (main rules), LVS
      - clean, clean
      - clean, clean
-     - not run on 1.1
+     - clean, clean
    * - global route, gcells over capacity
      - 361 at the flow's stage; 283 on a fresh global route of the routed revision (open)
      - 543 on a fresh global route of the routed revision (open)
@@ -58,7 +57,7 @@ final timing at sign-off's corners with the flow's extraction.
    * - cells added, removed, resized, moved (sign-off's limit 1,601 each)
      -
      - 44, 19, 9, 3
-     - 688, 0, 3, 0 (run 32)
+     - 688, 0, 3, 0
    * - balanced-register skew, insertion at the slow corner (clock report)
      - 531.5 ps, 3.262 ns (open)
      - 531.7 ps, 3.262 ns (open)
