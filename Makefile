@@ -48,7 +48,10 @@ early: $(FLOW_BUILD)/6_place.def
 # A revision whose change is over its cell limit is still signed off (its goals then fail), so
 # that it can be delivered from its routed database. RELEASE=1 applies the release bars to each
 # sign-off run, under which an open item fails.
-SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release)
+# SIGNOFF_JOBS caps the checks that run at once: a whole run of eco2 at sign-off's default
+# parallelism used all 47 GiB of a 15-core machine, and on 8 it peaked at 39.8 GiB (runs/09_release.rst).
+SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) -j $(SIGNOFF_JOBS)
 signoff:
 	@status=0; \
 	$(MAKE) gds power-sources || exit 1; \
