@@ -213,3 +213,16 @@ synthesized cells 121,844 (now 120,809), timed endpoints 171,988 (now
 The four control survivors are the two listed schedule SRAM read enables
 and the two listed clock gate enables. Both reset mutants that survived
 elsewhere for lack of time were proved equivalent in this run.
+
+Run 38: ``eco1``, release bars, stopped
+---------------------------------------
+
+``signoff run signoff/piddock_tdm_eco1.toml --release -j 8`` in the second
+clone (commit 9af26ef). Eleven checks had passed (lock, design, size,
+structure, bench, coverage, grid, equiv, frozen, rtl, antenna) when, 18
+minutes in, the kernel stopped its sign-off process for lack of memory.
+A dry run of ``make signoff`` (``make -n``), meant to print the target's
+commands, had started a second, whole sign-off of the base in the project's
+folder: ``make -n`` still runs a recipe line that calls ``$(MAKE)``, and the
+target's recipe is one such line. Used memory reached 40.3 GiB with both
+running. The base's run was stopped too, and neither wrote a verdict.

@@ -373,6 +373,15 @@ Runs
      - 578 gcells (fresh global route of the routed revision)
      - 0
      - 2,896,470
+   * - 38
+     - 9af26ef, second clone
+     - eco1, release sign-off on 8 cores: stopped for lack of memory after 18 minutes, when a second sign-off had been started beside it; the 11 checks that had ended passed; no verdict
+     -
+     -
+     -
+     -
+     -
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
