@@ -226,3 +226,55 @@ commands, had started a second, whole sign-off of the base in the project's
 folder: ``make -n`` still runs a recipe line that calls ``$(MAKE)``, and the
 target's recipe is one such line. Used memory reached 40.3 GiB with both
 running. The base's run was stopped too, and neither wrote a verdict.
+
+Run 39: ``eco1``, release bars, on 8 cores
+------------------------------------------
+
+Run 38 again, alone: ``signoff run signoff/piddock_tdm_eco1.toml --release
+-j 8`` in the second clone, whose layout was rebuilt from an empty build
+folder at commit 9af26ef. SIGNOFF PASS, 31 checks passed, in 56 minutes
+(``excerpts/39_signoff_eco1_release.txt``); used memory peaked at 41.6
+GiB. The record check compared all 19 of ``eco1``'s figures with run 33's
+rows and found each within 2%: setup +0.111 ns, hold +0.100 ns, power
+101.09 mW, cell area 2,887,736 um2, wire length 13.82 m. The mutant check
+caught 30 of 30 with 6 more proved equivalent, so both reset mutants that
+survived in run 33 were proved equivalent here, and 16 of 20 control
+mutants, whose four survivors are the two listed schedule SRAM read
+enables and the two listed clock gate enables. DRC (main rules) and LVS are
+clean and the static drop is 0.167% (VDD) and 0.080% (VSS).
+
+``eco1``'s and ``eco2``'s own checks ran in the second clone at commit
+9af26ef with the target's commands (``make -k eco-checks eco-equiv
+N=1`` and ``N=2``), beside the first minutes of run 37:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - ``eco1``
+     - ``eco2``
+   * - scan shift simulation
+     - pass: 48 chains, 25,100 flops, 550 shifts
+     - pass: 48 chains, 25,100 flops, 550 shifts
+   * - four-state simulation
+     - pass
+     - pass
+   * - floorplan targets
+     - pass
+     - pass
+   * - spare clock loads
+     - fails, as listed: one alignment-loop leaf holds 8 loads
+     - fails, as listed: one alignment-loop leaf holds 8 loads
+   * - equivalence of the routed netlist with the patched RTL
+     - pass
+     - pass
+
+The target's ``eco-checks`` recipe stops at the spare-load check, so the
+clock report of each late change ran on its own (``make check-clocks`` with
+the revision's database and parasitics). It fails on the rows that
+``signoff/pending`` lists and gives run 29's figures again: balanced-group
+skew 531.7 ps (``eco1``) and 528.5 ps (``eco2``), insertion 3.262 ns, seven
+SRAM leads over 1.5 ns; the read paths +0.976 ns (capture, 0.091 ns of
+reconvergence credit) and +1.084 ns (schedule, 0.146 ns). ``make views``
+then built and checked the hand-off views of all three revisions, and every
+view check passed.

@@ -382,6 +382,15 @@ Runs
      -
      -
      -
+   * - 39
+     - 9af26ef, second clone (eco1 rebuilt from an empty build folder, same DEF as run 29)
+     - eco1, release sign-off on 8 cores: SIGNOFF PASS, 31 checks, record within 2% of run 33's rows, 101.09 mW; mutants 30 of 30, control 16 of 20
+     - +0.111
+     - 0
+     - +0.100
+     - 543 gcells (fresh global route of the routed revision)
+     - 0
+     - 2,887,736
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
