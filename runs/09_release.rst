@@ -278,3 +278,22 @@ SRAM leads over 1.5 ns; the read paths +0.976 ns (capture, 0.091 ns of
 reconvergence credit) and +1.084 ns (schedule, 0.146 ns). ``make views``
 then built and checked the hand-off views of all three revisions, and every
 view check passed.
+
+Run 40: ``eco2``, release bars, on 8 cores
+------------------------------------------
+
+``signoff run signoff/piddock_tdm_eco2.toml --release -j 8`` in the second
+clone, brought to commit 092fc6c for run 37's rows of ``signoff.csv`` (the
+later commits changed records, documents, the list of open items and the
+``make signoff`` target's parallelism; the layout was not rebuilt and is
+run 29's). SIGNOFF PASS, 31 checks passed, in 64 minutes
+(``excerpts/40_signoff_eco2_release.txt``); used memory peaked at 40.1
+GiB. The record check compared all 19 of ``eco2``'s figures with run 37's
+rows and found each within 2%: setup +0.109 ns, hold +0.100 ns, power
+101.21 mW, cell area 2,896,470 um2, wire length 13.89 m. The mutant check
+caught 30 of 30 with 5 more proved equivalent, and 16 of 20 control
+mutants, whose four survivors are the listed ones. DRC (main rules) and LVS
+are clean and the static drop is 0.167% (VDD) and 0.080% (VSS).
+
+With runs 34, 39 and 40 every revision of release 1.1 has passed the
+release bars on a layout rebuilt from an empty build folder.

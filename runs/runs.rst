@@ -391,6 +391,15 @@ Runs
      - 543 gcells (fresh global route of the routed revision)
      - 0
      - 2,887,736
+   * - 40
+     - 092fc6c, second clone (eco2 layout of run 39's build)
+     - eco2, release sign-off on 8 cores: SIGNOFF PASS, 31 checks, record within 2% of run 37's rows, 101.21 mW; mutants 30 of 30, control 16 of 20
+     - +0.109
+     - 0
+     - +0.100
+     - 578 gcells (fresh global route of the routed revision)
+     - 0
+     - 2,896,470
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -402,5 +411,5 @@ to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
 ``06_late_changes.rst``, runs 17 to 22, 24 and 25 (the rebuild from a
 clean clone and the release runs) in ``07_release.rst``, runs 26 to 32
 (release 1.1) in ``08_power.rst``, and runs 33 on (whole and release runs
-of release 1.1) in ``09_release.rst``. The overflow of runs 33 to 37 is
+of release 1.1) in ``09_release.rst``. The overflow of runs 33 to 40 is
 that of ``make report-overflow`` on the routed revision.
