@@ -12,7 +12,8 @@ own trunk to the centre of the sinks, the builder below it, SRAMs on a
 designed lead). Figures come from whole sign-off runs (``signoff run``)
 with ``--record`` of each revision (``eco2``'s on 8 cores, run 37, after
 run 35 at the default parallelism ran out of memory) and a run with the
-release bars of the base from a clean clone. Figures marked as the flow's own come from its
+release bars of each revision on a layout rebuilt from an empty build
+folder (runs 34, 39 and 40). Figures marked as the flow's own come from its
 final timing at sign-off's corners with the flow's extraction.
 
 .. list-table::
@@ -20,12 +21,12 @@ final timing at sign-off's corners with the flow's extraction.
 
    * - figure
      - base (runs 30 and 34)
-     - ``eco1`` (run 33)
-     - ``eco2`` (run 37)
+     - ``eco1`` (runs 33 and 39)
+     - ``eco2`` (runs 37 and 40)
    * - sign-off
      - SIGNOFF PASS, 29 checks (``--record``); SIGNOFF PASS, 30 checks (``--release``)
-     - SIGNOFF PASS, 30 checks (``--record``)
-     - SIGNOFF PASS, 30 checks (``--record``, 8 cores)
+     - SIGNOFF PASS, 30 checks (``--record``); SIGNOFF PASS, 31 checks (``--release``)
+     - SIGNOFF PASS, 30 checks (``--record``); SIGNOFF PASS, 31 checks (``--release``), both on 8 cores
    * - setup slack, worst mode and corner
      - +0.111 ns
      - +0.111 ns
