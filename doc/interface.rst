@@ -333,8 +333,12 @@ Requests that meet on one resource
    * - ``frame_sync`` one slot early, in any slot including the last
      - the next slot pair is left out; at the last slot the frame ends at
        once
-   * - ``frame_sync`` off the slot grid (odd offset)
-     - ignored, SYNC_PHASE set
+   * - ``frame_sync`` off the slot grid: at an odd offset while locked, or
+       at the port in the same cycle as ``rx_strobe`` while the loop
+       searches
+     - ignored, SYNC_PHASE set; a searching loop searches on and acquires
+       on the first ``frame_sync`` that is not at the port with
+       ``rx_strobe``
    * - ``frame_sync`` missing for a frame
      - the frame counter runs on unchanged
    * - AHB write to a ratio, and the boundary, in one cycle

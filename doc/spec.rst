@@ -251,11 +251,16 @@ Alignment loop
 ~~~~~~~~~~~~~~
 
 ``frame_sync`` is a pulse of one cycle, one cycle ahead of the strobe that
-carries slot 0 of a board frame. After a core reset the loop searches. The
-first registered ``frame_sync`` makes its own cycle a boundary cycle W, and
-the loop is then locked. A locked loop expects ``frame_sync`` in the cycle
-with fc = 2 x SLOTS - 1 (registered at the port, so in W). A ``frame_sync``
-seen at fc = y is handled as follows, with x = (y + 1) mod 2 x SLOTS.
+carries slot 0 of a board frame. After a core reset the loop searches. While
+it searches, a ``frame_sync`` that is at the port in the same cycle as
+``rx_strobe`` is off the slot grid: it is ignored, sets sticky SYNC_PHASE,
+and the loop searches on. The first ``frame_sync`` that is not at the port
+with ``rx_strobe`` makes its own registered cycle a boundary cycle W, and the
+loop is then locked. While no strobes come there is no grid to check
+against, and the first ``frame_sync`` acquires. A locked loop expects
+``frame_sync`` in the cycle with fc = 2 x SLOTS - 1 (registered at the port,
+so in W). A ``frame_sync`` seen at fc = y is handled as follows, with
+x = (y + 1) mod 2 x SLOTS.
 
 .. list-table::
    :header-rows: 1
@@ -697,9 +702,8 @@ in the cycle in which it is registered. The action of a held correction
 changes neither bit. STATUS.IN_PHASE is set only by a ``frame_sync`` in phase,
 as in the base revision.
 
-Acquisition is unchanged. While the loop searches, no correction is read, so
-nothing is held, and the first registered ``frame_sync`` makes its own cycle
-W. A core reset clears both hold flops, so a correction held when the reset
+Acquisition is that of the base revision (section Alignment loop). While the
+loop searches, no correction is read, so nothing is held. A core reset clears both hold flops, so a correction held when the reset
 is asserted is lost, and the loop searches again after the reset.
 
 In these revisions no correction steps the counters forward, because every

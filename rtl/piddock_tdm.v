@@ -66,6 +66,7 @@ module piddock_tdm #(
     wire                  rx_fwd;
     wire                  locked;
     wire                  in_phase;
+    wire                  rx_port_strobe;
     wire                  sync_phase_err;
     wire                  sync_slip;
 
@@ -75,6 +76,7 @@ module piddock_tdm #(
         .clk            (core_clk),
         .rst_n          (core_reset_n),
         .frame_sync     (frame_sync),
+        .strobe_q       (rx_port_strobe),
         .fc             (fc),
         .fc_next        (fc_next),
         .bnd            (bnd),
@@ -243,7 +245,8 @@ module piddock_tdm #(
         .rx_ratio_shadow (rx_ratio_shadow),
         .commit_word     (commit_word),
         .commit_half     (commit_half),
-        .commit_data     (commit_data)
+        .commit_data     (commit_data),
+        .port_strobe     (rx_port_strobe)
     );
 
     tdm_commit #(

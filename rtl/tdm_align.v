@@ -5,6 +5,7 @@ module tdm_align #(
     input  wire       clk,
     input  wire       rst_n,
     input  wire       frame_sync,
+    input  wire       strobe_q,
     output reg  [ENTRY_BITS-1:0] fc,
     output reg  [ENTRY_BITS-1:0] fc_next,
     output wire       bnd,
@@ -49,7 +50,11 @@ module tdm_align #(
     reg even_entry;
 
     // decisions of this cycle
-    wire acquire = sync_q & ~locked;
+    // While the loop searches, a frame sync registered together with a receive strobe
+    // (strobe_q, the receive port's strobe register) is off the slot grid: it is ignored and
+    // the search goes on. Without strobes there is no grid, and any frame sync is taken.
+    wire off_grid_search = sync_q & ~locked & strobe_q;
+    wire acquire = sync_q & ~locked & ~strobe_q;
     wire slot_repeat = sync_q & late_entry;
     wire slot_skip = sync_q & early_entry;
     wire skip_to_boundary = sync_q & wrap_entry;
@@ -59,7 +64,7 @@ module tdm_align #(
     assign tx_restart = bnd;
     assign tx_back = slot_repeat;
     assign tx_fwd = slot_skip;
-    assign sync_phase_err = sync_q & even_entry;
+    assign sync_phase_err = (sync_q & even_entry) | off_grid_search;
     assign sync_slip = slot_repeat | slot_skip | skip_to_boundary;
 
     // frame counter
@@ -76,7 +81,7 @@ module tdm_align #(
             fc_next = fc;
     end
 
-    wire locked_next = locked | sync_q;
+    wire locked_next = locked | acquire;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

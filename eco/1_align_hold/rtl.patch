@@ -1,6 +1,6 @@
 --- a/rtl/tdm_align.v
 +++ b/rtl/tdm_align.v
-@@ -22,13 +22,14 @@
+@@ -23,13 +23,14 @@
  
      localparam integer FRAME = 2 * SLOTS;
      localparam integer LAST_ENTRY = FRAME - 1;
@@ -16,7 +16,7 @@
  
      // frame sync register
      reg sync_q;
-@@ -48,6 +49,13 @@
+@@ -49,6 +50,13 @@
      reg wrap_entry;
      reg even_entry;
  
@@ -28,9 +28,9 @@
 +    wire skip_held = correction_held & ~held_repeat;
 +
      // decisions of this cycle
-     wire acquire = sync_q & ~locked;
-     wire slot_repeat = sync_q & late_entry;
-@@ -55,10 +63,13 @@
+     // While the loop searches, a frame sync registered together with a receive strobe
+     // (strobe_q, the receive port's strobe register) is off the slot grid: it is ignored and
+@@ -60,10 +68,13 @@
      wire skip_to_boundary = sync_q & wrap_entry;
      wire in_phase_sync = sync_q & last_entry;
  
@@ -44,10 +44,10 @@
 -    assign tx_fwd = slot_skip;
 +    assign tx_back = repeat_held & last_entry & ~sync_q;
 +    assign tx_fwd = 1'b0;
-     assign sync_phase_err = sync_q & even_entry;
+     assign sync_phase_err = (sync_q & even_entry) | off_grid_search;
      assign sync_slip = slot_repeat | slot_skip | skip_to_boundary;
  
-@@ -66,10 +77,8 @@
+@@ -71,10 +82,8 @@
      always @* begin
          if (bnd)
              fc_next = {ENTRY_BITS{1'b0}};
@@ -60,7 +60,7 @@
          else if (locked)
              fc_next = fc + ONE;
          else
-@@ -98,6 +107,19 @@
+@@ -103,6 +112,19 @@
          end
      end
  
