@@ -35,7 +35,8 @@ Ports
      - 1
      - east
      -
-     - fabric clock, 50 MHz, runs during ``fab_rst_n``
+     - fabric clock, 50 MHz, may stop while no transfer is in progress;
+       runs during either reset
    * - ``fab_rst_n``
      - in
      - 1
@@ -216,7 +217,8 @@ byte addresses. Every register is in the core domain.
      - PAGE_READY
      - RW
      - 0
-     - bit k: page k may run (k below PAGES)
+     - bit k: page k may run (k below PAGES); bits from PAGES up read 0 and
+       ignore writes
    * - 0x0400 + 4p
      - RX_RATIO[p], p = 0 .. 95
      - RW
@@ -238,7 +240,7 @@ takes CTRL.PAGE at every W whether or not the sequencer runs. LOCKED is set
 when the loop acquires ``frame_sync`` and stays set until a core reset.
 IN_PHASE is set by a ``frame_sync`` in phase (not by the acquisition itself)
 and cleared by a correction. The receive counters and the filling half are
-undefined until the first W after acquisition, so bits received before it
+undefined until the W that acquisition makes, so bits received before it
 land in undefined slots.
 
 The sequencer counts as running while CTRL.RUN or STATUS.RUNNING is set.
@@ -254,7 +256,7 @@ Outcome of each access
    * - ``ahb_hsize`` other than 2, or address not a multiple of 4
      - ERROR, not forwarded to the core
    * - any address not in the map, or SCHED with m above 9
-     - ERROR
+     - ERROR after the six wait cycles of a register access
    * - write to ID or STATUS
      - ERROR, no effect
    * - write to CTRL with PAGE not below PAGES
@@ -285,10 +287,11 @@ Outcome of each access
 
 ``ahb_hburst``, ``ahb_hprot`` and ``ahb_hmastlock`` are accepted and not
 used; each beat of a burst is a transfer of its own. A forwarded transfer
-holds ``ahb_hreadyout`` low until the core has answered. A register access
-takes six wait cycles and a SCHED read seven, because each toggle passes a
-synchronizer and one more register that keeps a reset of one side from
-being taken as a request or an answer. ERROR is the usual
+holds ``ahb_hreadyout`` low until the core has answered. At the func clocks
+a register access takes six wait cycles, and a SCHED read seven (six when
+it is refused), because each toggle passes a synchronizer and one more
+register that keeps a reset of one side from being taken as a request or an
+answer. ERROR is the usual
 two-cycle response: ``ahb_hresp`` high with ``ahb_hreadyout`` low, then both
 high.
 
@@ -356,12 +359,13 @@ Resets
    * - event
      - outcome
    * - ``core_rst_n`` alone, asserted
-     - all core state resets at once: the sequencer stops, the loop
-       searches, ratios return to SLOTS, PAGE_READY and STICKY clear,
-       ``tx_data`` is 0. Holding, capture and schedule contents become
-       undefined. The cable stages pass data on unchanged. Within three
-       fabric cycles every AHB transfer is answered with ERROR, and a
-       transfer waiting for the core ends with ERROR.
+     - the core resets at once: the sequencer stops, the loop searches,
+       ratios return to SLOTS, PAGE_READY and STICKY clear, ``tx_data`` is
+       0. Holding, capture, transmit frame buffer and schedule contents
+       become undefined. The cable stages pass data on unchanged. Within
+       three fabric cycles every AHB transfer is answered with ERROR, and a
+       transfer waiting for the core ends with ERROR, or with the core's
+       answer where that answer was already crossing.
    * - ``core_rst_n`` released
      - the core leaves reset two cycles later. The slave answers ERROR until
        it has seen the core out of reset, at most three fabric cycles more;
