@@ -809,7 +809,8 @@ Units
    * - ``tdm_tx``
      - lane registers, frame buffers, transmit counters, output register
    * - ``tdm_align``
-     - frame sync register, frame counter, corrections and broadcast
+     - frame sync and strobe registers, frame counter, corrections and
+       broadcast
    * - ``tdm_cable``
      - two register stages for 193 bits, no reset
    * - ``tdm_ahb``

@@ -66,7 +66,6 @@ module piddock_tdm #(
     wire                  rx_fwd;
     wire                  locked;
     wire                  in_phase;
-    wire                  rx_port_strobe;
     wire                  sync_phase_err;
     wire                  sync_slip;
 
@@ -76,7 +75,7 @@ module piddock_tdm #(
         .clk            (core_clk),
         .rst_n          (core_reset_n),
         .frame_sync     (frame_sync),
-        .strobe_q       (rx_port_strobe),
+        .rx_strobe      (rx_strobe),
         .fc             (fc),
         .fc_next        (fc_next),
         .bnd            (bnd),
@@ -245,8 +244,7 @@ module piddock_tdm #(
         .rx_ratio_shadow (rx_ratio_shadow),
         .commit_word     (commit_word),
         .commit_half     (commit_half),
-        .commit_data     (commit_data),
-        .port_strobe     (rx_port_strobe)
+        .commit_data     (commit_data)
     );
 
     tdm_commit #(

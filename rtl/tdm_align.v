@@ -5,7 +5,7 @@ module tdm_align #(
     input  wire       clk,
     input  wire       rst_n,
     input  wire       frame_sync,
-    input  wire       strobe_q,
+    input  wire       rx_strobe,
     output reg  [ENTRY_BITS-1:0] fc,
     output reg  [ENTRY_BITS-1:0] fc_next,
     output wire       bnd,
@@ -31,14 +31,18 @@ module tdm_align #(
     localparam [ENTRY_BITS-1:0] ONE = 1;
     localparam [ENTRY_BITS-1:0] THREE = 3;
 
-    // frame sync register
+    // frame sync register, and the receive strobe of the same port cycle
     reg sync_q;
+    reg strobe_q;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
+        if (!rst_n) begin
             sync_q <= 1'b0;
-        else
+            strobe_q <= 1'b0;
+        end else begin
             sync_q <= frame_sync;
+            strobe_q <= rx_strobe;
+        end
     end
 
     // the flags decode the coming fc a cycle early, to keep the path from the frame sync
@@ -50,9 +54,10 @@ module tdm_align #(
     reg even_entry;
 
     // decisions of this cycle
-    // While the loop searches, a frame sync registered together with a receive strobe
-    // (strobe_q, the receive port's strobe register) is off the slot grid: it is ignored and
-    // the search goes on. Without strobes there is no grid, and any frame sync is taken.
+    // While the loop searches, a frame sync registered together with a receive strobe is off
+    // the slot grid: it is ignored and the search goes on. Without strobes there is no grid, and
+    // any frame sync is taken. The loop keeps its own strobe register, beside the frame sync
+    // register, so that the broadcast does not start in the receive band.
     wire off_grid_search = sync_q & ~locked & strobe_q;
     wire acquire = sync_q & ~locked & ~strobe_q;
     wire slot_repeat = sync_q & late_entry;

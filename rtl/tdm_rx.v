@@ -12,8 +12,7 @@ module tdm_rx #(
     input  wire [575:0] rx_ratio_shadow,
     input  wire [5:0]   commit_word,
     input  wire         commit_half,
-    output reg  [63:0]  commit_data,
-    output reg          port_strobe
+    output reg  [63:0]  commit_data
 );
 
     localparam PINS = 96;
@@ -24,6 +23,7 @@ module tdm_rx #(
     // port and band registers
     reg [PINS-1:0] port_data;
     reg [PINS-1:0] band_data;
+    reg            port_strobe;
     reg            band_strobe;
 
     always @(posedge clk) begin

@@ -14,9 +14,9 @@
      localparam [ENTRY_BITS-1:0] ONE = 1;
 -    localparam [ENTRY_BITS-1:0] THREE = 3;
  
-     // frame sync register
+     // frame sync register, and the receive strobe of the same port cycle
      reg sync_q;
-@@ -49,6 +50,13 @@
+@@ -53,6 +54,13 @@
      reg wrap_entry;
      reg even_entry;
  
@@ -28,9 +28,9 @@
 +    wire skip_held = correction_held & ~held_repeat;
 +
      // decisions of this cycle
-     // While the loop searches, a frame sync registered together with a receive strobe
-     // (strobe_q, the receive port's strobe register) is off the slot grid: it is ignored and
-@@ -60,10 +68,13 @@
+     // While the loop searches, a frame sync registered together with a receive strobe is off
+     // the slot grid: it is ignored and the search goes on. Without strobes there is no grid, and
+@@ -65,10 +73,13 @@
      wire skip_to_boundary = sync_q & wrap_entry;
      wire in_phase_sync = sync_q & last_entry;
  
@@ -47,7 +47,7 @@
      assign sync_phase_err = (sync_q & even_entry) | off_grid_search;
      assign sync_slip = slot_repeat | slot_skip | skip_to_boundary;
  
-@@ -71,10 +82,8 @@
+@@ -76,10 +87,8 @@
      always @* begin
          if (bnd)
              fc_next = {ENTRY_BITS{1'b0}};
@@ -60,7 +60,7 @@
          else if (locked)
              fc_next = fc + ONE;
          else
-@@ -103,6 +112,19 @@
+@@ -108,6 +117,19 @@
          end
      end
  
