@@ -4,7 +4,7 @@
 N ?= 1
 ECO_BASE_DB ?= $(ROUTED_DB)
 ECO_BASE_SYNTH ?= $(SYNTH_DIR)
-ECO_BASE_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+ECO_BASE_CHAINS ?= $(MEND_BUILD)/scan_chains.txt
 ECO_REAL_BUILD := $(shell mkdir -p build && cd build && pwd -P)
 
 .PHONY: eco eco-equiv

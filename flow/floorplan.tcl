@@ -8,7 +8,7 @@ foreach lef $macro_lefs {
 foreach lib $slow_libs {
     read_liberty $lib
 }
-read_verilog $build/synth/$design.v
+read_verilog $layout_synth/$design.v
 link_design $design
 read_sdc $flow_sdc
 

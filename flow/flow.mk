@@ -20,8 +20,35 @@ $(PNR) -log $(FLOW_BUILD)/logs/$(1).log flow/$(1).tcl > /dev/null \
     || { tail -20 $(FLOW_BUILD)/logs/$(1).log; exit 1; }
 endef
 
+# laid-out RTL
+# The routed base database was laid out from the RTL before the alignment loop's acquisition
+# was qualified with the receive strobe, and that mend is applied to it as a change on the routed
+# database. The stages up to the routed timing repair therefore start from rtl/ with the mend
+# taken out again, and the mend's stage adds it (a new layout run of the mended RTL left 2,755
+# gcells over capacity at global route).
+LAYOUT_PATCH := eco/base/rtl.patch
+LAYOUT_SOURCES := build/flow/layout
+LAYOUT_SYNTH_DIR ?= build/flow/layout_synth
+export LAYOUT_SYNTH_DIR
+
+.PHONY: layout-sources layout-synth
+layout-sources:
+	@rm -rf $(LAYOUT_SOURCES) && mkdir -p $(LAYOUT_SOURCES)
+	@cp -r rtl $(LAYOUT_SOURCES)/
+	patch -R -p1 --no-backup-if-mismatch -s -d $(LAYOUT_SOURCES) < $(LAYOUT_PATCH)
+
+# the recursive call is the synthesis rule's own
+ifneq ($(SYNTH_DIR),$(LAYOUT_SYNTH_DIR))
+$(LAYOUT_SYNTH_DIR)/$(DESIGN).v: layout-sources FORCE
+	@mkdir -p $(LAYOUT_SYNTH_DIR)
+	$(MAKE) --no-print-directory synth ECO_VIEWS=1 SYNTH_DIR=$(LAYOUT_SYNTH_DIR) \
+	    RTL_FILES="$$(echo $(LAYOUT_SOURCES)/rtl/*.v)"
+endif
+
+layout-synth: $(LAYOUT_SYNTH_DIR)/$(DESIGN).v
+
 # stages
-$(FLOW_BUILD)/stamps/floorplan: flow/floorplan.tcl $(SETTINGS) $(SYNTH_NETLIST) \
+$(FLOW_BUILD)/stamps/floorplan: flow/floorplan.tcl $(SETTINGS) $(LAYOUT_SYNTH_DIR)/$(DESIGN).v \
     constraints/piddock_tdm.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
@@ -38,13 +65,13 @@ $(FLOW_BUILD)/3_grid.odb: $(FLOW_BUILD)/stamps/grid
 	$(call run_stage,grid)
 
 $(FLOW_BUILD)/stamps/global_place: flow/global_place.tcl flow/corners.tcl $(SETTINGS) $(FLOW_BUILD)/3_grid.odb \
-    $(SYNTH_DIR)/synchronisers.txt constraints/piddock_tdm.sdc FORCE
+    $(LAYOUT_SYNTH_DIR)/synchronisers.txt constraints/piddock_tdm.sdc FORCE
 	$(stamp)
 $(FLOW_BUILD)/4_global_place.odb: $(FLOW_BUILD)/stamps/global_place
 	$(call run_stage,global_place)
 
 $(FLOW_BUILD)/stamps/scan_stitch: flow/scan_stitch.tcl $(SETTINGS) $(FLOW_BUILD)/4_global_place.odb \
-    $(SYNTH_DIR)/synchronisers.txt FORCE
+    $(LAYOUT_SYNTH_DIR)/synchronisers.txt FORCE
 	$(stamp)
 $(FLOW_BUILD)/5_scan_stitch.odb: $(FLOW_BUILD)/stamps/scan_stitch
 	$(call run_stage,scan_stitch)
@@ -116,7 +143,34 @@ $(FLOW_BUILD)/10_repair.odb: $(FLOW_BUILD)/stamps/routed_timing
 .PHONY: routed-timing
 routed-timing: $(FLOW_BUILD)/10_repair.odb
 
-ROUTED_DB ?= $(FLOW_BUILD)/10_repair.odb
+# the acquisition mend on the routed database
+MEND_BUILD := build/flow/mend
+$(MEND_BUILD)/stamps/eco_change: flow/eco_change.tcl flow/corners.tcl $(SETTINGS) scripts/eco_cones.py \
+    build/flow/10_repair.odb $(LAYOUT_SYNTH_DIR)/$(DESIGN).v build/flow/scan_chains.txt $(SYNTH_NETLIST) \
+    constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
+	$(stamp)
+
+$(MEND_BUILD)/11_change.odb $(MEND_BUILD)/scan_chains.txt &: $(MEND_BUILD)/stamps/eco_change
+	@mkdir -p $(MEND_BUILD)/logs
+	FLOW_BUILD=$(MEND_BUILD) ECO_REVISION=base ECO_PREFIX=mend_ ECO_START_DB=build/flow/10_repair.odb \
+	    ECO_OLD_NETLIST=$(LAYOUT_SYNTH_DIR)/$(DESIGN).v ECO_NEW_NETLIST=$(SYNTH_NETLIST) \
+	    ECO_START_CHAINS=build/flow/scan_chains.txt ECO_SYNCHRONISERS=$(SYNTH_DIR)/synchronisers.txt \
+	    ECO_REWIRE_ONLY=0 \
+	    $(PNR) -log $(MEND_BUILD)/logs/eco_change.log flow/eco_change.tcl > /dev/null \
+	    || { tail -20 $(MEND_BUILD)/logs/eco_change.log; exit 1; }
+	@cat $(MEND_BUILD)/reports/eco_summary.txt
+
+# The mend adds or moves at most 1% of the start's cells and leaves no router violation.
+.PHONY: mend mend-limits
+mend: $(MEND_BUILD)/11_change.odb
+mend-limits: $(MEND_BUILD)/11_change.odb
+	@awk '/^cells_(added|moved) /{ changed += $$2 } /^cells_limit /{ limit = $$2 } \
+	    /^(router|antenna)_violations /{ violations += $$2 } \
+	    END { printf "acquisition mend: %d cells added or moved, limit %d, %d violations\n", changed, limit, violations; \
+	          exit !(limit > 0 && changed <= limit && violations == 0) }' \
+	    $(MEND_BUILD)/reports/eco_summary.txt
+
+ROUTED_DB ?= $(MEND_BUILD)/11_change.odb
 export ROUTED_DB
 
 $(FLOW_BUILD)/stamps/final: flow/final.tcl flow/path_classes.tcl flow/report_ties.tcl flow/corners.tcl \

@@ -11,7 +11,7 @@ set_routing_layers -signal $signal_layers
 # The nets between the stages of a synchroniser get no buffers, so that the first stage has the
 # whole period to settle.
 set block [ord::get_db_block]
-set channel [open $build/synth/synchronisers.txt]
+set channel [open $layout_synth/synchronisers.txt]
 set sync_instances [lmap {instance module} [read $channel] {set instance}]
 close $channel
 set kept 0

@@ -45,7 +45,7 @@ proc clock_root {net} {
 # Each synchroniser stays whole and in stage order within its chain, so that no chain ends on a
 # first stage and a first stage feeds only the next stage.
 set sync_of {}
-set channel [open $build/synth/synchronisers.txt]
+set channel [open $layout_synth/synchronisers.txt]
 foreach {instance module} [read $channel] {
     dict set sync_of $instance {}
 }

@@ -21,6 +21,10 @@ set build build/flow
 if {[info exists ::env(FLOW_BUILD)]} {
     set build $::env(FLOW_BUILD)
 }
+set layout_synth $build/layout_synth
+if {[info exists ::env(LAYOUT_SYNTH_DIR)]} {
+    set layout_synth $::env(LAYOUT_SYNTH_DIR)
+}
 set flow_sdc constraints/piddock_tdm.sdc
 set func_sdc constraints/func.sdc
 

@@ -8,7 +8,7 @@ endif
 # a late change's routed database is its stage's output
 ifeq ($(REVISION),base)
 LAYOUT_DIR ?= build/flow
-LAYOUT_DB ?= $(LAYOUT_DIR)/$(notdir $(ROUTED_DB))
+LAYOUT_DB ?= $(ROUTED_DB)
 else
 LAYOUT_DIR ?= build/$(REVISION)/flow
 LAYOUT_DB ?= $(LAYOUT_DIR)/11_change.odb

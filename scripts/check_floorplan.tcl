@@ -14,7 +14,7 @@ if {[catch {
     read_def $def_file
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
-    set synchronisers [open $build/synth/synchronisers.txt]
+    set synchronisers [open $layout_synth/synchronisers.txt]
     set sync_instances [lmap {instance module} [read $synchronisers] {set instance}]
     close $synchronisers
 } message]} {

@@ -10,7 +10,7 @@ mkdir -p "$out"
 cp -r rtl tb design.json "$out/"
 
 applied=0
-for change in $(ls -d eco/[0-9]*_* | sort -V); do
+for change in $(ls -d eco/[1-9]*_* | sort -V); do
   number=${change#eco/}
   number=${number%%_*}
   [ "$number" -le "$revision" ] || continue
