@@ -296,8 +296,9 @@ while {[llength $pending]} {
 }
 
 # clock leaves
-# A new flop joins the nearest leaf of its clock source that has a spare load, since the leaves
-# were built one sink under the fanout limit. No clock buffer is added.
+# A new flop joins the nearest leaf of its clock source that still has a spare load after it, so
+# that a later change finds one there too, or else the nearest leaf with a spare load at all. The
+# leaves were built one sink under the fanout limit. No clock buffer is added.
 proc clock_root {net} {
     set parity 0
     while {1} {
@@ -341,19 +342,28 @@ dict for {name source} $new_flops {
     set flop [$block findInst $name]
     set box [$flop getBBox]
     set best ""
+    set best_full ""
     dict for {leaf entry} $leaves {
         lassign $entry net found
         if {[lrange $found 0 1] ne [list $kind $root] || [lindex $found 2] != 0} {
             continue
         }
-        if {[loads_of $net] >= $sink_limit} {
+        set loads [loads_of $net]
+        if {$loads >= $sink_limit} {
             continue
         }
         set driver_box [[[driver_of $net] getInst] getBBox]
         set distance [expr {abs([$driver_box xCenter] - [$box xCenter]) + abs([$driver_box yCenter] - [$box yCenter])}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $net]
+        if {$loads + 1 < $sink_limit} {
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $net]
+            }
+        } elseif {$best_full eq "" || $distance < [lindex $best_full 0]} {
+            set best_full [list $distance $net]
         }
+    }
+    if {$best eq ""} {
+        set best $best_full
     }
     if {$best eq ""} {
         error "no clock leaf of $kind $root has a spare load for $name"
