@@ -6,6 +6,8 @@ CHECKS_BUILD := build/checks
 # latest layouts
 ROUTED_DEF := $(FLOW_BUILD)/final/$(DESIGN).def
 SCAN_LAYOUT ?= $(firstword $(wildcard $(ROUTED_DEF)) $(FLOW_BUILD)/6_place.def)
+# the routed layout carries the acquisition mend's chains, the placed one the stitched chains
+SCAN_CHAINS ?= $(if $(wildcard $(ROUTED_DEF)),$(MEND_BUILD)/scan_chains.txt,$(FLOW_BUILD)/scan_chains.txt)
 CLOCK_LAYOUT ?= $(firstword $(wildcard $(ROUTED_DB) $(FLOW_BUILD)/7_cts.odb) $(FLOW_BUILD)/6_place.odb)
 UTIL_START ?= $(FLOW_BUILD)/3_grid.odb
 UTIL_END ?= $(firstword $(wildcard $(ROUTED_DEF)) $(FLOW_BUILD)/6_place.odb)
@@ -17,7 +19,7 @@ SIGNOFF_RUN ?= build/signoff-full
 
 .PHONY: check-scan check-four-state check-clocks check-utilization
 
-check-scan: $(SCAN_LAYOUT) $(FLOW_BUILD)/scan_chains.txt
+check-scan: $(SCAN_LAYOUT) $(SCAN_CHAINS)
 	SIMULATOR="$(CHECK_SIMULATOR)" scripts/scan_shift_sim -out $(CHECKS_BUILD)/scan_shift $^
 
 check-four-state: $(SYNTH_NETLIST)
