@@ -402,7 +402,9 @@ module tdm_model #(
     // alignment loop
     if (!locked) begin
       fc_next = fc;
-      if (fs_q) begin
+      if (fs_q && rxs_q1) begin
+        sure[SYNC_PHASE] = 1;
+      end else if (fs_q) begin
         w = 1;
         fc_next = 0;
       end
@@ -669,7 +671,7 @@ module tdm_model #(
       rx_event = RX_NONE;
     end
 
-    if (!locked && fs_q)
+    if (!locked && fs_q && !rxs_q1)
       locked = 1;
     fc = fc_next;
     w_prev = w;

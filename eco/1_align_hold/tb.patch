@@ -33,7 +33,7 @@
      lost_words = 0;
      rx_frame = 0;
      rx_frame_start = 0;
-@@ -407,31 +419,60 @@
+@@ -409,31 +421,60 @@
          fc_next = 0;
        end
      end else begin

@@ -36,7 +36,7 @@
      holds = 0;
      dropped = 0;
      discarded = 0;
-@@ -594,7 +602,8 @@
+@@ -596,7 +604,8 @@
        end
      end
  
@@ -46,7 +46,7 @@
      if (txs_q) begin
        bit h = !tag;
        tx_load = '1;
-@@ -605,11 +614,19 @@
+@@ -607,11 +616,19 @@
            tx_out[p] = 0;
            tx_out_known[p] = 1;
            tx_out_src[p] = -1;
@@ -68,7 +68,7 @@
          end
        end
      end
-@@ -624,6 +641,7 @@
+@@ -626,6 +643,7 @@
          txb_valid[h][p][s] = v;
          txb_out[h][p][s] = v & txw_bit[now][l];
          txb_known[h][p][s] = !v || txw_known[now][l];
@@ -76,7 +76,7 @@
          txb_src[h][p][s] = v ? txw_src[now][l] : -1;
        end
        txw_pending[now] = 0;
-@@ -684,8 +702,6 @@
+@@ -686,8 +704,6 @@
        int q = period_id % RING;
        period_len[q] = int'(cycle) - period_start;
        period_start = int'(cycle);
