@@ -187,6 +187,8 @@ module tdm_tb;
   int board_tx_pause;
   int board_tx_frames;
   int board_tx_hold;
+  bit board_stray;
+  bit board_no_strobes;
 
   task automatic drive_board();
     bit strobe = 0;
@@ -213,6 +215,10 @@ module tdm_tb;
           sync = 1;
           board_offgrid = 0;
         end
+        if (board_stray && strobe) begin
+          sync = 1;
+          board_stray = 0;
+        end
 
         // transmit strobe pause
         if (board_ph == 0 && board_tx_frames > 0) begin
@@ -235,6 +241,8 @@ module tdm_tb;
         end
       end
     end
+    if (board_no_strobes)
+      strobe = 0;
     rx_strobe = strobe;
     tx_strobe = strobe & tx_pass;
     frame_sync = sync;
@@ -528,6 +536,11 @@ module tdm_tb;
 
   task automatic read_reg(bit [15:0] addr, int intent = OKAY);
     access(0, addr, 0, intent);
+  endtask
+
+  task automatic read_value(bit [15:0] addr, output bit [31:0] value);
+    read_reg(addr);
+    value = bus_q[0].rdata;
   endtask
 
   task automatic expect_sticky(bit [4:0] set_bits, bit [4:0] clear_bits);
@@ -1302,6 +1315,107 @@ module tdm_tb;
     expect_sticky(0, SYNC_PHASE | SYNC_SLIP);
   endtask
 
+  // one frame_sync in a strobe cycle of the board while the loop searches
+  task automatic send_stray();
+    wait_cycles(rnd_below(8));
+    board_stray = 1;
+    while (board_stray)
+      @(negedge core_clk);
+    wait_cycles(4);
+  endtask
+
+  task automatic expect_status(string step, bit locked, bit in_phase);
+    bit [31:0] status;
+    read_value(STATUS, status);
+    checks++;
+    if (status[8] !== locked || status[9] !== in_phase)
+      fail($sformatf("%s: STATUS 0x%03h, LOCKED %0d and IN_PHASE %0d were meant", step, status, locked, in_phase));
+  endtask
+
+  task automatic expect_stray(string step);
+    bit [31:0] sticky;
+    expect_status(step, 0, 0);
+    read_value(STICKY, sticky);
+    checks++;
+    if (!sticky[3])
+      fail($sformatf("%s: STICKY 0x%02h, SYNC_PHASE was meant", step, sticky));
+    expect_sticky(SYNC_PHASE, SYNC_SLIP);
+    clear_sticky(SYNC_PHASE);
+  endtask
+
+  // acquisition after a reset, on the board's first frame_sync that is on the slot grid
+  task automatic test_acquire();
+    int  first_period;
+    int  first_frame;
+    int  frames = 12;
+    int  released;
+    real tx_rate;
+    real rx_rate;
+    default_layout();
+    build_straight(0, 0);
+
+    // power-up with the board's frame_sync held back and the run requested while the loop searches
+    board_drop_sync = 1 << 30;
+    bring_up(20 + rnd_below(FRAME));
+    load_page(0);
+    write_reg(PAGE_READY, 32'h1);
+    write_reg(CTRL, 32'h1);
+    send_stray();
+    expect_stray("stray frame_sync with CTRL.RUN set");
+
+    // the board's frames, then traffic end to end
+    board_drop_sync = 0;
+    wait_lock();
+    wait_periods(2);
+    expect_status("board frames after the stray frame_sync", 1, 1);
+    first_period = model.run_start_period;
+    first_frame = model.run_start_frame;
+    checks++;
+    if (first_period < 0)
+      fail("the run requested while the loop searched did not start");
+    while (model.period_id < first_period + frames + 4)
+      @(negedge core_clk);
+    wait_periods(1);
+    tx_rate = model.tx_rate(first_period + 4, first_period + frames + 3);
+    rx_rate = model.rx_rate(first_frame + 2, first_frame + frames + 1);
+    $display("acquire: %0.2f received and %0.2f sent bits a cycle", rx_rate, tx_rate);
+    checks++;
+    if (tx_rate < 48.0 || rx_rate < 48.0)
+      fail($sformatf("throughput %0.2f received and %0.2f sent bits a cycle, 48 required", rx_rate, tx_rate));
+    expect_status("traffic", 1, 1);
+    expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST | SYNC_PHASE | SYNC_SLIP);
+
+    // core reset in mid-run, the loop searching with CTRL clear
+    board_drop_sync = 1 << 30;
+    core_reset_pulse(5);
+    wait_fab(6);
+    send_stray();
+    expect_stray("stray frame_sync after a core reset");
+    board_drop_sync = 0;
+    wait_lock();
+    wait_periods(2);
+    expect_status("board frames after the core reset", 1, 1);
+    expect_sticky(0, SYNC_PHASE | SYNC_SLIP);
+
+    // no strobes, so the board's first frame_sync acquires
+    board_drop_sync = 1 << 30;
+    board_no_strobes = 1;
+    core_reset_pulse(5);
+    wait_fab(6);
+    expect_status("core reset without strobes", 0, 0);
+    released = int'(model.cycle);
+    board_drop_sync = 0;
+    wait_lock();
+    checks++;
+    if (int'(model.cycle) - released > FRAME + 4)
+      fail("without strobes, the board's first frame_sync did not acquire");
+    wait_periods(2);
+    board_no_strobes = 0;
+    wait_periods(2);
+    expect_status("strobes back", 1, 1);
+    expect_sticky(0, SYNC_PHASE | SYNC_SLIP);
+  endtask
+
   task automatic test_ratios();
     int rx_ratio [PINS];
     int tx_ratio [PINS];
@@ -1715,6 +1829,8 @@ module tdm_tb;
     board_tx_pause = 0;
     board_tx_frames = 0;
     board_tx_hold = 0;
+    board_stray = 0;
+    board_no_strobes = 0;
     for (int p = 0; p < PAGES; p++)
       image_loaded[p] = 0;
     if (!$value$plusargs("test=%s", test_name))
@@ -1738,6 +1854,7 @@ module tdm_tb;
       "regs": test_regs();
       "random": test_random();
       "capture": test_capture();
+      "acquire": test_acquire();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4 * FRAME);

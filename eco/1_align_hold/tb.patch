@@ -108,16 +108,16 @@
      // entry issue
 --- a/tb/tdm_tb.sv
 +++ b/tb/tdm_tb.sv
-@@ -187,6 +187,7 @@
-   int board_tx_pause;
-   int board_tx_frames;
+@@ -189,6 +189,7 @@
    int board_tx_hold;
+   bit board_stray;
+   bit board_no_strobes;
 +  int board_syncs [$];
  
    task automatic drive_board();
      bit strobe = 0;
-@@ -214,6 +215,12 @@
-           board_offgrid = 0;
+@@ -220,6 +221,12 @@
+           board_stray = 0;
          end
  
 +        // extra pulses that the loop registers at a chosen frame count, never dropped
@@ -129,7 +129,7 @@
          // transmit strobe pause
          if (board_ph == 0 && board_tx_frames > 0) begin
            board_tx_hold = board_tx_pause;
-@@ -576,6 +583,69 @@
+@@ -589,6 +596,69 @@
      end
    endtask
  
@@ -199,7 +199,7 @@
    // a point from which a register access finishes before the next boundary
    function automatic bit quiet();
      if (model.locked)
-@@ -1687,22 +1757,204 @@
+@@ -1801,22 +1871,204 @@
      read_reg(STICKY);
    endtask
  
@@ -419,11 +419,13 @@
      board_on = 0;
      board_ph = 0;
      board_gap = 0;
-@@ -1715,8 +1967,49 @@
+@@ -1829,10 +2081,51 @@
      board_tx_pause = 0;
      board_tx_frames = 0;
      board_tx_hold = 0;
 +    board_syncs.delete();
+     board_stray = 0;
+     board_no_strobes = 0;
      for (int p = 0; p < PAGES; p++)
        image_loaded[p] = 0;
 +  endfunction
@@ -469,7 +471,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -1726,21 +2019,39 @@
+@@ -1842,22 +2135,40 @@
        rng = 1;
      void'(rnd());
      $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
@@ -485,6 +487,7 @@
 -      "regs": test_regs();
 -      "random": test_random();
 -      "capture": test_capture();
+-      "acquire": test_acquire();
 -      default: fail($sformatf("unknown test %s", test_name));
 -    endcase
 -    wait_cycles(4 * FRAME);
@@ -513,6 +516,7 @@
 +        "regs": test_regs();
 +        "random": test_random();
 +        "capture": test_capture();
++        "acquire": test_acquire();
 +        "hold_span": test_hold_span();
 +        "hold_second": test_hold_second();
 +        "hold_boundary": test_hold_boundary();
