@@ -153,7 +153,7 @@ Second review
      - The loop acquires its phase from the first ``frame_sync``, which
        keeps to the slot grid; an off-grid ``frame_sync`` is ignored and
        flagged.
-     - ``test=align``
+     - ``test=align``, ``test=acquire``
    * - S4
      - Pages with different commit layouts read each other's frames in the
        wrong places after a switch.
