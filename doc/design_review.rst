@@ -150,9 +150,9 @@ Second review
      - A one-cycle phase error after reset could not be corrected by
        whole-slot steps.
      - serious
-     - The loop acquires its phase from the first ``frame_sync``, which
-       keeps to the slot grid; an off-grid ``frame_sync`` is ignored and
-       flagged.
+     - The loop acquires its phase from the first ``frame_sync`` that is
+       not at the port with a receive strobe; an off-grid ``frame_sync`` is
+       ignored and flagged.
      - ``test=align``, ``test=acquire``
    * - S4
      - Pages with different commit layouts read each other's frames in the
