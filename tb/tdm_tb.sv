@@ -1687,6 +1687,107 @@ module tdm_tb;
     read_reg(STICKY);
   endtask
 
+  // writes queued back to back, which must all get OKAY within the period they start in
+  task automatic write_within_period(string what);
+    int period = model.period_id;
+    bus_run();
+    foreach (bus_q[i])
+      if (bus_q[i].resp !== 1'b0)
+        fail($sformatf("%s: write to 0x%04h was meant to get OKAY", what, bus_q[i].addr));
+    if (model.period_id != period)
+      fail($sformatf("%s: the writes did not end in the period that they started in", what));
+  endtask
+
+  task automatic wait_next_period();
+    int period = model.period_id;
+    while (model.period_id == period)
+      @(negedge core_clk);
+    while (model.fc < 1)
+      @(negedge core_clk);
+  endtask
+
+  // the lowest ratio that the counters have not passed when a write issued now lands
+  function automatic int ratio_above(int delay, int spread);
+    int ratio = (model.fc + delay) / 2 + 3 + rnd_below(spread);
+    return (ratio < SLOTS) ? ratio : SLOTS - 1;
+  endfunction
+
+  // Ratios written in the period after a stop, which still sends the last running frame. Each round
+  // stops the sequencer, writes two transmit ratios in that period, then a receive ratio with RUN
+  // set again in the next one, so that the frame received there is committed and sent three periods
+  // later. The ratios lie just above the slot that the counters reach as the write lands, so that a
+  // counter taking the shadow at once wraps inside the frame.
+  task automatic test_ratio_stop();
+    int tx_order [PINS];
+    int rx_order [PINS];
+    int stop_period;
+    bit [31:0] status;
+    default_layout();
+    build_straight(0, 0);
+    for (int p = 0; p < pins; p++) begin
+      tx_order[p] = p;
+      rx_order[p] = p;
+    end
+    for (int i = pins - 1; i > 0; i--) begin
+      int j = rnd_below(i + 1);
+      int t = tx_order[i];
+      tx_order[i] = tx_order[j];
+      tx_order[j] = t;
+      j = rnd_below(i + 1);
+      t = rx_order[i];
+      rx_order[i] = rx_order[j];
+      rx_order[j] = t;
+    end
+    bring_up(20 + rnd_below(FRAME));
+    load_page(0);
+    write_reg(PAGE_READY, 32'h1);
+    wait_lock();
+    start_run(0);
+    wait_periods(3);
+
+    // stop, then a transmit ratio as soon as STATUS reads the sequencer stopped
+    wait_quiet();
+    write_reg(CTRL, 32'h0);
+    stop_period = model.period_id;
+    while (model.period_id == stop_period && model.fc < FRAME - 4)
+      @(negedge core_clk);
+    do begin
+      read_reg(STATUS);
+      status = bus_q[0].rdata;
+    end while (status[0] && model.period_id <= stop_period + 1);
+    checks++;
+    if (status[0] || model.period_id != stop_period + 1)
+      fail("STATUS did not read the sequencer stopped early in the period after the stop");
+    bus_q.delete();
+    bus_q.push_back(make_xfer(1, 16'(TX_RATIO + 4 * tx_order[PINS - 1]), ratio_above(12, 3)));
+    write_within_period("transmit ratio after STATUS");
+
+    // every pin once in each place of the pair
+    for (int round = 0; round < pins; round++) begin
+      // receive ratio with RUN set again in the same period
+      wait_next_period();
+      bus_q.delete();
+      bus_q.push_back(make_xfer(1, 16'(RX_RATIO + 4 * rx_order[round]), ratio_above(12, 4)));
+      bus_q.push_back(make_xfer(1, CTRL, 32'h1));
+      write_within_period("receive ratio and restart");
+
+      // stop again after one running period
+      wait_next_period();
+      write_reg(CTRL, 32'h0);
+
+      // two transmit ratios in the period after the stop
+      wait_next_period();
+      bus_q.delete();
+      bus_q.push_back(make_xfer(1, 16'(TX_RATIO + 4 * tx_order[round]), ratio_above(12, 4)));
+      bus_q.push_back(make_xfer(1, 16'(TX_RATIO + 4 * tx_order[(round + PINS / 2) % PINS]), ratio_above(36, 2)));
+      write_within_period("transmit ratios after a stop");
+    end
+
+    // the last received frame goes out
+    wait_periods(2);
+    expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE);
+  endtask
+
   // watchdog
   initial begin
     #3ms;
@@ -1738,6 +1839,7 @@ module tdm_tb;
       "regs": test_regs();
       "random": test_random();
       "capture": test_capture();
+      "ratio_stop": test_ratio_stop();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(4 * FRAME);

@@ -199,8 +199,8 @@
    // a point from which a register access finishes before the next boundary
    function automatic bit quiet();
      if (model.locked)
-@@ -1687,22 +1757,204 @@
-     read_reg(STICKY);
+@@ -1788,22 +1858,205 @@
+     expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE);
    endtask
  
 -  // watchdog
@@ -209,6 +209,16 @@
 -    fail("watchdog: the run did not finish");
 -    finish_run();
 -  end
+ 
+-  initial begin
+-    checks = 0;
+-    errors = 0;
+-    tx_reports = 0;
+-    cable_reports = 0;
+-    score_on = 0;
+-    monitor_on = 0;
+-    bus_active = 0;
+-    bus_accepted = 0;
 +  // Commits run from entry 2 x SLOTS - 12 round to entry SLOTS, so a held skip loses the words of
 +  // the last two entries, while a skip where the frame_sync is seen would lose none.
 +  task automatic hold_start();
@@ -228,16 +238,7 @@
 +    expect_sticky(0, SYNC_PHASE | SYNC_SLIP | COMMIT_LOST);
 +    mark_loop();
 +  endtask
- 
--  initial begin
--    checks = 0;
--    errors = 0;
--    tx_reports = 0;
--    cable_reports = 0;
--    score_on = 0;
--    monitor_on = 0;
--    bus_active = 0;
--    bus_accepted = 0;
++
 +  // corrections seen early and late in a frame act at its end
 +  task automatic test_hold_span();
 +    hold_start();
@@ -419,7 +420,7 @@
      board_on = 0;
      board_ph = 0;
      board_gap = 0;
-@@ -1715,8 +1967,49 @@
+@@ -1816,8 +2069,49 @@
      board_tx_pause = 0;
      board_tx_frames = 0;
      board_tx_hold = 0;
@@ -469,7 +470,7 @@
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      if (!$value$plusargs("seed=%d", seed))
-@@ -1726,21 +2019,39 @@
+@@ -1827,22 +2121,40 @@
        rng = 1;
      void'(rnd());
      $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
@@ -485,6 +486,7 @@
 -      "regs": test_regs();
 -      "random": test_random();
 -      "capture": test_capture();
+-      "ratio_stop": test_ratio_stop();
 -      default: fail($sformatf("unknown test %s", test_name));
 -    endcase
 -    wait_cycles(4 * FRAME);
@@ -513,6 +515,7 @@
 +        "regs": test_regs();
 +        "random": test_random();
 +        "capture": test_capture();
++        "ratio_stop": test_ratio_stop();
 +        "hold_span": test_hold_span();
 +        "hold_second": test_hold_second();
 +        "hold_boundary": test_hold_boundary();

@@ -167,7 +167,7 @@
      wait_periods(5);
      if (model.corrections != corrections + 3)
        fail("a frame_sync three slots late did not give three corrections");
-@@ -1953,6 +1992,208 @@
+@@ -2055,6 +2094,208 @@
      expect_sticky(0, SYNC_PHASE | SYNC_SLIP | COMMIT_LOST);
    endtask
  
@@ -376,7 +376,7 @@
    // board and bench state at the start of a test
    function automatic void clear_board();
      board_on = 0;
-@@ -1968,6 +2209,9 @@
+@@ -2070,6 +2311,9 @@
      board_tx_frames = 0;
      board_tx_hold = 0;
      board_syncs.delete();
@@ -386,7 +386,7 @@
      for (int p = 0; p < PAGES; p++)
        image_loaded[p] = 0;
    endfunction
-@@ -2048,6 +2292,9 @@
+@@ -2151,6 +2395,9 @@
          "hold_second": test_hold_second();
          "hold_boundary": test_hold_boundary();
          "hold_reset": test_hold_reset();
