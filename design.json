@@ -64,7 +64,8 @@
       "+test=regs",
       "+test=capture",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=ratio_stop"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -56,15 +56,15 @@
+@@ -56,8 +56,7 @@
        "+test=workload",
        "+test=interchange",
        "+test=conflict",
@@ -10,9 +10,10 @@
        "+test=align",
        "+test=ratios",
        "+test=pages",
-       "+test=regs+capture",
+@@ -65,7 +64,8 @@
        "+test=random +seed=1",
        "+test=random +seed=2",
+       "+test=ratio_stop",
 -      "+test=hold_span+hold_second+hold_boundary+hold_reset"
 +      "+test=hold_span+hold_second+hold_boundary+hold_reset",
 +      "+test=keep_ratio2+keep_reset+keep_ratio_change"
