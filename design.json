@@ -58,14 +58,12 @@
       "+test=conflict",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=align",
+      "+test=align+acquire",
       "+test=ratios",
       "+test=pages",
-      "+test=regs",
-      "+test=capture",
+      "+test=regs+capture+ratio_stop",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=acquire"
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

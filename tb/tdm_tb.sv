@@ -1801,22 +1801,109 @@ module tdm_tb;
     read_reg(STICKY);
   endtask
 
-  // watchdog
-  initial begin
-    #3ms;
-    fail("watchdog: the run did not finish");
-    finish_run();
-  end
+  // writes queued back to back, which must all get OKAY within the period they start in
+  task automatic write_within_period(string what);
+    int period = model.period_id;
+    bus_run();
+    foreach (bus_q[i])
+      if (bus_q[i].resp !== 1'b0)
+        fail($sformatf("%s: write to 0x%04h was meant to get OKAY", what, bus_q[i].addr));
+    if (model.period_id != period)
+      fail($sformatf("%s: the writes did not end in the period that they started in", what));
+  endtask
 
-  initial begin
-    checks = 0;
-    errors = 0;
-    tx_reports = 0;
-    cable_reports = 0;
-    score_on = 0;
-    monitor_on = 0;
-    bus_active = 0;
-    bus_accepted = 0;
+  task automatic wait_next_period();
+    int period = model.period_id;
+    while (model.period_id == period)
+      @(negedge core_clk);
+    while (model.fc < 1)
+      @(negedge core_clk);
+  endtask
+
+  // the lowest ratio that the counters have not passed when a write issued now lands
+  function automatic int ratio_above(int delay, int spread);
+    int ratio = (model.fc + delay) / 2 + 3 + rnd_below(spread);
+    return (ratio < SLOTS) ? ratio : SLOTS - 1;
+  endfunction
+
+  // Ratios written in the period after a stop, which still sends the last running frame. Each round
+  // stops the sequencer, writes two transmit ratios in that period, then a receive ratio with RUN
+  // set again in the next one, so that the frame received there is committed and sent three periods
+  // later. The ratios lie just above the slot that the counters reach as the write lands, so that a
+  // counter taking the shadow at once wraps inside the frame.
+  task automatic test_ratio_stop();
+    int tx_order [PINS];
+    int rx_order [PINS];
+    int stop_period;
+    bit [31:0] status;
+    default_layout();
+    build_straight(0, 0);
+    for (int p = 0; p < pins; p++) begin
+      tx_order[p] = p;
+      rx_order[p] = p;
+    end
+    for (int i = pins - 1; i > 0; i--) begin
+      int j = rnd_below(i + 1);
+      int t = tx_order[i];
+      tx_order[i] = tx_order[j];
+      tx_order[j] = t;
+      j = rnd_below(i + 1);
+      t = rx_order[i];
+      rx_order[i] = rx_order[j];
+      rx_order[j] = t;
+    end
+    bring_up(20 + rnd_below(FRAME));
+    load_page(0);
+    write_reg(PAGE_READY, 32'h1);
+    wait_lock();
+    start_run(0);
+    wait_periods(3);
+
+    // stop, then a transmit ratio as soon as STATUS reads the sequencer stopped
+    wait_quiet();
+    write_reg(CTRL, 32'h0);
+    stop_period = model.period_id;
+    while (model.period_id == stop_period && model.fc < FRAME - 4)
+      @(negedge core_clk);
+    do begin
+      read_reg(STATUS);
+      status = bus_q[0].rdata;
+    end while (status[0] && model.period_id <= stop_period + 1);
+    checks++;
+    if (status[0] || model.period_id != stop_period + 1)
+      fail("STATUS did not read the sequencer stopped early in the period after the stop");
+    bus_q.delete();
+    bus_q.push_back(make_xfer(1, 16'(TX_RATIO + 4 * tx_order[PINS - 1]), ratio_above(12, 3)));
+    write_within_period("transmit ratio after STATUS");
+
+    // every pin once in each place of the pair
+    for (int round = 0; round < pins; round++) begin
+      // receive ratio with RUN set again in the same period
+      wait_next_period();
+      bus_q.delete();
+      bus_q.push_back(make_xfer(1, 16'(RX_RATIO + 4 * rx_order[round]), ratio_above(12, 4)));
+      bus_q.push_back(make_xfer(1, CTRL, 32'h1));
+      write_within_period("receive ratio and restart");
+
+      // stop again after one running period
+      wait_next_period();
+      write_reg(CTRL, 32'h0);
+
+      // two transmit ratios in the period after the stop
+      wait_next_period();
+      bus_q.delete();
+      bus_q.push_back(make_xfer(1, 16'(TX_RATIO + 4 * tx_order[round]), ratio_above(12, 4)));
+      bus_q.push_back(make_xfer(1, 16'(TX_RATIO + 4 * tx_order[(round + PINS / 2) % PINS]), ratio_above(36, 2)));
+      write_within_period("transmit ratios after a stop");
+    end
+
+    // the last received frame goes out
+    wait_periods(2);
+    expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE);
+  endtask
+
+  // board and bench state at the start of a test
+  function automatic void clear_board();
     board_on = 0;
     board_ph = 0;
     board_gap = 0;
@@ -1833,6 +1920,46 @@ module tdm_tb;
     board_no_strobes = 0;
     for (int p = 0; p < PAGES; p++)
       image_loaded[p] = 0;
+  endfunction
+
+  // Every test begins with a power-up, so tests can follow one another in one run. Both resets
+  // are asserted before test_mode falls, so that the core never sees the pin switch.
+  task automatic restart_bench();
+    score_on = 0;
+    monitor_on = 0;
+    core_rst_n = 0;
+    fab_rst_n = 0;
+    wait_fab(2);
+    test_mode = 0;
+    scan_en = 0;
+    clear_board();
+    model.run_start_period = -1;
+    model.run_start_frame = -1;
+  endtask
+
+  // tests of the run, joined by '+' in its plusarg
+  string tests [$];
+  int    test_count = 0;
+
+  // watchdog, 3 ms for each test
+  initial begin
+    wait (test_count > 0);
+    #(test_count * 3.0e6);
+    fail("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  initial begin
+    int first;
+    checks = 0;
+    errors = 0;
+    tx_reports = 0;
+    cable_reports = 0;
+    score_on = 0;
+    monitor_on = 0;
+    bus_active = 0;
+    bus_accepted = 0;
+    clear_board();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
@@ -1842,22 +1969,37 @@ module tdm_tb;
       rng = 1;
     void'(rnd());
     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "interchange": test_interchange();
-      "conflict": test_conflict();
-      "core_reset": test_core_reset();
-      "fab_reset": test_fab_reset();
-      "align": test_align();
-      "ratios": test_ratios();
-      "pages": test_pages();
-      "regs": test_regs();
-      "random": test_random();
-      "capture": test_capture();
-      "acquire": test_acquire();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    wait_cycles(4 * FRAME);
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name.getc(i) == "+") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    test_count = tests.size();
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        restart_bench();
+        $display("test %s", tests[i]);
+      end
+      case (tests[i])
+        "workload": test_workload();
+        "interchange": test_interchange();
+        "conflict": test_conflict();
+        "core_reset": test_core_reset();
+        "fab_reset": test_fab_reset();
+        "align": test_align();
+        "ratios": test_ratios();
+        "pages": test_pages();
+        "regs": test_regs();
+        "random": test_random();
+        "capture": test_capture();
+        "acquire": test_acquire();
+        "ratio_stop": test_ratio_stop();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+      wait_cycles(4 * FRAME);
+    end
     finish_run();
   end
 

@@ -199,16 +199,11 @@
    // a point from which a register access finishes before the next boundary
    function automatic bit quiet();
      if (model.locked)
-@@ -1801,22 +1871,204 @@
-     read_reg(STICKY);
+@@ -1902,6 +1972,203 @@
+     expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE);
    endtask
  
--  // watchdog
--  initial begin
--    #3ms;
--    fail("watchdog: the run did not finish");
--    finish_run();
--  end
++
 +  // Commits run from entry 2 x SLOTS - 12 round to entry SLOTS, so a held skip loses the words of
 +  // the last two entries, while a skip where the frame_sync is seen would lose none.
 +  task automatic hold_start();
@@ -228,16 +223,7 @@
 +    expect_sticky(0, SYNC_PHASE | SYNC_SLIP | COMMIT_LOST);
 +    mark_loop();
 +  endtask
- 
--  initial begin
--    checks = 0;
--    errors = 0;
--    tx_reports = 0;
--    cable_reports = 0;
--    score_on = 0;
--    monitor_on = 0;
--    bus_active = 0;
--    bus_accepted = 0;
++
 +  // corrections seen early and late in a frame act at its end
 +  task automatic test_hold_span();
 +    hold_start();
@@ -414,12 +400,10 @@
 +    expect_sticky(0, SYNC_PHASE | SYNC_SLIP | COMMIT_LOST);
 +  endtask
 +
-+  // board and bench state at the start of a test
-+  function automatic void clear_board();
+   // board and bench state at the start of a test
+   function automatic void clear_board();
      board_on = 0;
-     board_ph = 0;
-     board_gap = 0;
-@@ -1829,10 +2081,51 @@
+@@ -1916,6 +2183,7 @@
      board_tx_pause = 0;
      board_tx_frames = 0;
      board_tx_hold = 0;
@@ -427,104 +411,14 @@
      board_stray = 0;
      board_no_strobes = 0;
      for (int p = 0; p < PAGES; p++)
-       image_loaded[p] = 0;
-+  endfunction
-+
-+  // Every test begins with a power-up, so tests can follow one another in one run. Both resets
-+  // are asserted before test_mode falls, so that the core never sees the pin switch.
-+  task automatic restart_bench();
-+    score_on = 0;
-+    monitor_on = 0;
-+    core_rst_n = 0;
-+    fab_rst_n = 0;
-+    wait_fab(2);
-+    test_mode = 0;
-+    scan_en = 0;
-+    clear_board();
-+    model.run_start_period = -1;
-+    model.run_start_frame = -1;
-+  endtask
-+
-+  // tests of the run, joined by '+' in its plusarg
-+  string tests [$];
-+  int    test_count = 0;
-+
-+  // watchdog, 3 ms for each test
-+  initial begin
-+    wait (test_count > 0);
-+    #(test_count * 3.0e6);
-+    fail("watchdog: the run did not finish");
-+    finish_run();
-+  end
-+
-+  initial begin
-+    int first;
-+    checks = 0;
-+    errors = 0;
-+    tx_reports = 0;
-+    cable_reports = 0;
-+    score_on = 0;
-+    monitor_on = 0;
-+    bus_active = 0;
-+    bus_accepted = 0;
-+    clear_board();
-     if (!$value$plusargs("test=%s", test_name))
-       test_name = "workload";
-     if (!$value$plusargs("seed=%d", seed))
-@@ -1842,22 +2135,40 @@
-       rng = 1;
-     void'(rnd());
-     $display("test %s seed %0d core period %0.3f ns", test_name, seed, core_period);
--    case (test_name)
--      "workload": test_workload();
--      "interchange": test_interchange();
--      "conflict": test_conflict();
--      "core_reset": test_core_reset();
--      "fab_reset": test_fab_reset();
--      "align": test_align();
--      "ratios": test_ratios();
--      "pages": test_pages();
--      "regs": test_regs();
--      "random": test_random();
--      "capture": test_capture();
--      "acquire": test_acquire();
--      default: fail($sformatf("unknown test %s", test_name));
--    endcase
--    wait_cycles(4 * FRAME);
-+    first = 0;
-+    for (int i = 0; i <= test_name.len(); i++) begin
-+      if (i == test_name.len() || test_name.getc(i) == "+") begin
-+        tests.push_back(test_name.substr(first, i - 1));
-+        first = i + 1;
-+      end
-+    end
-+    test_count = tests.size();
-+    foreach (tests[i]) begin
-+      if (i > 0) begin
-+        restart_bench();
-+        $display("test %s", tests[i]);
-+      end
-+      case (tests[i])
-+        "workload": test_workload();
-+        "interchange": test_interchange();
-+        "conflict": test_conflict();
-+        "core_reset": test_core_reset();
-+        "fab_reset": test_fab_reset();
-+        "align": test_align();
-+        "ratios": test_ratios();
-+        "pages": test_pages();
-+        "regs": test_regs();
-+        "random": test_random();
-+        "capture": test_capture();
-+        "acquire": test_acquire();
+@@ -1996,6 +2264,10 @@
+         "capture": test_capture();
+         "acquire": test_acquire();
+         "ratio_stop": test_ratio_stop();
 +        "hold_span": test_hold_span();
 +        "hold_second": test_hold_second();
 +        "hold_boundary": test_hold_boundary();
 +        "hold_reset": test_hold_reset();
-+        default: fail($sformatf("unknown test %s", tests[i]));
-+      endcase
-+      wait_cycles(4 * FRAME);
-+    end
-     finish_run();
-   end
- 
+         default: fail($sformatf("unknown test %s", tests[i]));
+       endcase
+       wait_cycles(4 * FRAME);

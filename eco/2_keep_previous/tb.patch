@@ -167,7 +167,7 @@
      wait_periods(5);
      if (model.corrections != corrections + 3)
        fail("a frame_sync three slots late did not give three corrections");
-@@ -2067,6 +2106,208 @@
+@@ -2169,6 +2208,208 @@
      expect_sticky(0, SYNC_PHASE | SYNC_SLIP | COMMIT_LOST);
    endtask
  
@@ -376,7 +376,7 @@
    // board and bench state at the start of a test
    function automatic void clear_board();
      board_on = 0;
-@@ -2084,6 +2325,9 @@
+@@ -2186,6 +2427,9 @@
      board_syncs.delete();
      board_stray = 0;
      board_no_strobes = 0;
@@ -386,7 +386,7 @@
      for (int p = 0; p < PAGES; p++)
        image_loaded[p] = 0;
    endfunction
-@@ -2165,6 +2409,9 @@
+@@ -2268,6 +2512,9 @@
          "hold_second": test_hold_second();
          "hold_boundary": test_hold_boundary();
          "hold_reset": test_hold_reset();
