@@ -400,6 +400,60 @@ Runs
      - 578 gcells (fresh global route of the routed revision)
      - 0
      - 2,896,470
+   * - 41
+     - a280bf4
+     - base, new layout of the mended RTL: stopped at global route, 2,755 gcells over capacity (limit 1,000)
+     -
+     -
+     -
+     - 2,755 gcells
+     -
+     -
+   * - 42
+     - a280bf4, with the flow changes later committed in 5bc63e8
+     - base, mend on the routed base with the receive band's strobe register: -2.177 ns before repair, +0.025 ns after, broadcast starts outside the loop; not taken further
+     - +0.025
+     -
+     -
+     - 361 gcells (the laid-out base)
+     - 0
+     -
+   * - 43
+     - 46053b9, 5bc63e8
+     - base, mend with the loop's own strobe register: 18 cells added; the new register fills a clock leaf (spare-load check fails)
+     - +0.086
+     - 0
+     - +0.090
+     - 361 gcells (the laid-out base)
+     - 0
+     - 2,887,554
+   * - 44
+     - 6c0daa4
+     - base, eco1 and eco2 built on the mended base; new flops keep a spare load on their leaves; eco1 and eco2 end 3 and 6 ps short of the broadcast reserve
+     - +0.116
+     - 0
+     - +0.090
+     - 588, 311, 662 gcells (fresh global route of the routed revisions)
+     - 0
+     - 2,887,569
+   * - 45
+     - 6c0daa4, bench of before the new tests
+     - base, whole sign-off on 8 cores: SIGNOFF PASS, 30 checks, record within 2% of run 30's rows, 101.14 mW; mutants 29 of 30, control 16 of 20
+     - +0.111
+     - 0
+     - +0.100
+     -
+     - 0
+     - 2,887,569
+   * - 46
+     - 8ff3ce9
+     - eco1, whole sign-off with ``--record`` on 8 cores: stopped for lack of memory after 37 minutes (44.4 GiB in use); the 15 checks that had ended passed; no verdict
+     -
+     -
+     -
+     -
+     -
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -410,6 +464,7 @@ figures are the flow's final timing unless a run is a sign-off run. Runs 05
 to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
 ``06_late_changes.rst``, runs 17 to 22, 24 and 25 (the rebuild from a
 clean clone and the release runs) in ``07_release.rst``, runs 26 to 32
-(release 1.1) in ``08_power.rst``, and runs 33 on (whole and release runs
-of release 1.1) in ``09_release.rst``. The overflow of runs 33 to 40 is
-that of ``make report-overflow`` on the routed revision.
+(release 1.1) in ``08_power.rst``, runs 33 to 40 (whole and release runs
+of release 1.1) in ``09_release.rst``, and runs 41 on (the acquisition mend,
+release 1.2) in ``10_acquisition.rst``. The overflow of runs 33 to 40 and
+44 is that of ``make report-overflow`` on the routed revision.
