@@ -49,8 +49,9 @@ early: $(FLOW_BUILD)/6_place.def
 # that it can be delivered from its routed database. RELEASE=1 applies the release bars to each
 # sign-off run, under which an open item fails.
 # SIGNOFF_JOBS caps the checks that run at once: a whole run of eco2 at sign-off's default
-# parallelism used all 47 GiB of a 15-core machine, and on 8 it peaked at 39.8 GiB (runs/09_release.rst).
-SIGNOFF_JOBS ?= 8
+# parallelism used all 47 GiB of a 15-core machine (runs/09_release.rst), and one of eco1 with the
+# bench of release 1.2 ran out of memory on 8 (runs/10_acquisition.rst).
+SIGNOFF_JOBS ?= 6
 SIGNOFF_FLAGS := $(if $(filter 1,$(RELEASE)),--release) -j $(SIGNOFF_JOBS)
 signoff:
 	@status=0; \
