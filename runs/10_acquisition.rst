@@ -148,3 +148,36 @@ main process after 37 minutes, with 44.4 GiB of the machine's 47 GiB in use
 decks at 8.4 and 4.8 GiB). The 15 checks that had ended passed, among them
 bench, coverage, gatesim and frozen. Nothing was written to
 ``signoff.csv``. The runs after it use 6 cores.
+
+Run 47: ``eco1``, whole, with ``--record``
+------------------------------------------
+
+At 8ff3ce9 on 6 cores, on run 44's ``eco1`` layout: SIGNOFF PASS, 30
+checks, in 77 minutes, with a peak of 38.4 GiB
+(``excerpts/47_signoff_eco1_record.txt``). The run wrote ``eco1``'s rows of
+``signoff.csv``; its synthesized cells had still been release 1.1's
+(122,556, against 119,122 for the mended RTL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco1``, run 33 (release 1.1)
+     - ``eco1``, run 47
+   * - setup, hold (worst mode and corner)
+     - +0.111 ns, +0.100 ns
+     - +0.111 ns, +0.100 ns
+   * - power on the workload
+     - 101.09 mW
+     - 101.16 mW
+   * - cells added, removed, resized, moved (sign-off's frozen figures)
+     - 44, 19, 9, 3
+     - 37, 17, 4, 1
+   * - mutants caught, all and control
+     - 28 of 30, 16 of 20
+     - 30 of 30, 17 of 20
+
+The ratio gate mutant of ``u_tx.g_pin[82]`` is caught now, by
+``test=ratio_stop``, and no mutant of the alignment loop survives. The
+survivors are the crossbar select gate's compare and the two of the
+schedule SRAM's read enable during an AHB-Lite write.
