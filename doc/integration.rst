@@ -10,9 +10,26 @@ to the chip. The ports, registers and behaviour are specified in the
 Piddock-TDM interface document.
 
 The block comes in three revisions (base, ``eco1`` and ``eco2``) with the
-same pins, clock tree, macros and grid. This note is for release 1.1. Each revision has its own set of
-hand-off views, built by ``make views`` as described at the end of this
-document.
+same pins, clock tree, macros and grid. This note is for release 1.2. Each
+revision has its own set of hand-off views, built by ``make views`` as
+described at the end of this document.
+
+Release 1.2
+-----------
+
+Release 1.2 has the pins, outline, SRAM places, supply grid and clock tree
+of release 1.1. Its one change is the alignment loop's acquisition: while
+the loop searches, a ``frame_sync`` at the port in the same cycle as
+``rx_strobe`` is ignored and sets SYNC_PHASE, so a stray pulse from the
+board no longer locks the loop off the strobe grid. For the chip:
+
+* ``rx_strobe``'s input buffer now also feeds a register in the alignment
+  loop near the block's centre. The pin still drives that one buffer, and
+  the timing of the new branch against the pin's budget comes with the new
+  views.
+* The timing models, netlist, SPEF and SDC views must be built again for
+  every revision (``make views``); they were not built for release 1.2.
+* Clock arrivals are those of release 1.1 (below).
 
 Release 1.1
 -----------
