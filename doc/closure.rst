@@ -1,32 +1,34 @@
 Piddock-TDM closure note
 ========================
 
-Piddock-TDM release 1.1 is delivered in three revisions with the function,
-pins, outline, macro places and grid of release 1.0. The base revision has
-neither late change, ``eco1`` carries the alignment hold and ``eco2`` both
-changes of the specification's section Late changes. Each late change is a
-scripted stage on the routed database of the revision before it, with the
-clock tree, macros, grid and pins unchanged. Release 1.1 adds the clock
-gates of commit 2fada91 and a clock tree built by the project's script (an
-own trunk to the centre of the sinks, the builder below it, SRAMs on a
-designed lead). Figures come from whole sign-off runs (``signoff run``)
-with ``--record`` of each revision (``eco2``'s on 8 cores, run 37, after
-run 35 at the default parallelism ran out of memory) and a run with the
-release bars of each revision on a layout rebuilt from an empty build
-folder (runs 34, 39 and 40). Figures marked as the flow's own come from its
-final timing at sign-off's corners with the flow's extraction.
+Piddock-TDM release 1.2 is delivered in three revisions with the pins,
+outline, macro places, grid and clock tree of release 1.1. The base
+revision has neither late change, ``eco1`` carries the alignment hold and
+``eco2`` both changes of the specification's section Late changes. Release
+1.2 mends the alignment loop's acquisition as a scripted stage on release
+1.1's routed base (``make mend``), and each late change is a scripted stage
+on the routed database of the revision before it, with the clock tree,
+macros, grid and pins unchanged. Release 1.1 added the clock gates of commit
+2fada91 and a clock tree built by the project's script (an own trunk to the
+centre of the sinks, the builder below it, SRAMs on a designed lead).
+Figures come from a whole sign-off run (``signoff run``) of each revision:
+the base's on 8 cores with the bench of before ``test=acquire`` and
+``test=ratio_stop`` (run 45), and ``eco1``'s and ``eco2``'s with
+``--record`` on 6 cores (runs 47 and 48). Figures marked as the flow's
+own come from its final timing at sign-off's corners with the flow's
+extraction.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - base (runs 30 and 34)
-     - ``eco1`` (runs 33 and 39)
-     - ``eco2`` (runs 37 and 40)
+     - base (run 45)
+     - ``eco1`` (run 47)
+     - ``eco2`` (run 48)
    * - sign-off
-     - SIGNOFF PASS, 29 checks (``--record``); SIGNOFF PASS, 30 checks (``--release``)
-     - SIGNOFF PASS, 30 checks (``--record``); SIGNOFF PASS, 31 checks (``--release``)
-     - SIGNOFF PASS, 30 checks (``--record``); SIGNOFF PASS, 31 checks (``--release``), both on 8 cores
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 30 checks
    * - setup slack, worst mode and corner
      - +0.111 ns
      - +0.111 ns
@@ -36,9 +38,9 @@ final timing at sign-off's corners with the flow's extraction.
      - +0.100 ns
      - +0.100 ns
    * - power on the workload (goal 125.0 mW)
-     - 101.05 mW
-     - 101.09 mW
-     - 101.21 mW
+     - 101.14 mW
+     - 101.16 mW
+     - 101.29 mW
    * - static IR drop (limit 2%)
      - 0.167%
      - 0.167%
@@ -48,37 +50,44 @@ final timing at sign-off's corners with the flow's extraction.
      - clean, clean
      - clean, clean
    * - global route, gcells over capacity
-     - 361 at the flow's stage; 283 on a fresh global route of the routed revision (open)
-     - 543 on a fresh global route of the routed revision (open)
-     - 578 on a fresh global route of the routed revision (open)
+     - 361 at the flow's stage (the laid-out base); 588 on a fresh global route of the routed revision (open)
+     - 311 on a fresh global route of the routed revision (open)
+     - 662 on a fresh global route of the routed revision (open)
    * - detailed route, router violations
      - 0
      - 0
      - 0
-   * - cells added, removed, resized, moved (sign-off's limit 1,601 each)
-     -
-     - 44, 19, 9, 3
-     - 688, 0, 3, 0
+   * - cells added, removed, resized, moved by the revision's own stage (limit 1% of the instances)
+     - 18, 4, 7, 0 (the mend)
+     - 37, 17, 4, 1
+     - 690, 0, 4, 0
    * - balanced-register skew, insertion at the slow corner (clock report)
      - 531.5 ps, 3.262 ns (open)
      - 531.7 ps, 3.262 ns (open)
-     - 528.5 ps, 3.262 ns (open)
+     - 528.6 ps, 3.262 ns (open)
+   * - alignment broadcast reserve (1.2 ns, flow's own)
+     - 1.317 ns
+     - 1.197 ns (open)
+     - 1.194 ns (open)
 
 A late change's stage routes its new and moved nets incrementally on the
 routes of the revision before it, which gives no overflow figure of its own.
 ``make report-overflow`` therefore drops a routed revision's detailed routes
 and routes it again globally with the flow's layers, adjustments and
-timing, without writing the database. On the base this gives 283 gcells
+timing, without writing the database. On the base this gives 588 gcells
 against the stage's 361; the routed database differs from the stage's by
-the antenna and timing repairs made after it. The late changes' figures are
-higher. Their worst tiles are the west edge (x 0 um, y 400 to 600 um, as on
-the base but with 51 gcells in place of 31) and two tiles in the centre
-(x 1,800 to 2,000 um, y 1,100 um) that the base's worst list does not
-contain, crossed by the schedule SRAMs' data registers, the crossbar picks
-and the sequencer's lane selects (``make report-overflow``, six worst
-tiles).
+the antenna and timing repairs made after it and by the mend. The figure
+moves by a few hundred gcells between revisions that differ by a few
+hundred cells (311 on ``eco1``, 662 on ``eco2``), so it judges a layout
+only roughly. On every revision the worst tiles are on the west edge
+(x 0 um, y 500 to 1,400 um), crossed by the clock trunk's branches, the
+scan inputs and the transmit lane registers, and in the centre (x 1,500 to
+2,000 um, y 1,100 um), crossed by the schedule SRAMs' data registers, the
+crossbar picks and the sequencer's lane selects (``make report-overflow``,
+six worst tiles, run 44).
 
-The base's clock tree (clock report on run 29's layout, slow corner):
+The base's clock tree (clock report on run 44's layout, slow corner; the
+same figures as on release 1.1's layout of run 29):
 
 .. list-table::
    :header-rows: 1
@@ -124,17 +133,21 @@ Open items
   more than the intended 1.5 ns.
 * Global route leaves gcells over capacity on every revision (figures
   above). The detailed router clears them with no violation.
+* The alignment broadcast keeps 1.197 ns of setup slack on ``eco1`` and
+  1.194 ns on ``eco2`` against the reserve of 1.2 ns (figures above); the
+  mend's copied cone reaches it through three gates.
 * Two control mutants of a schedule SRAM's read enable during an AHB-Lite
-  write and two of clock gate enables survive, because no port sees their
-  effect. The mutants that remove the resets of ``u_sequencer.entry_s3`` and
-  of a transmit pin's slot counter are equivalent (README, section Open
-  items) and survive where their proofs do not finish in time, as on
-  ``eco1`` in run 33.
-* On ``eco1`` and ``eco2`` the first change's two flops fill one
-  alignment-loop clock leaf to its 8 loads.
-* The kit's extra DRC rules and the density rules were not run.
+  write and one of the crossbar select gate's enable survive, because no
+  port sees their effect. The mutants that remove the resets of
+  ``u_sequencer.entry_s3`` and of a transmit pin's slot counter are
+  equivalent (README, section Open items) and survive where their proofs
+  do not finish in time, as on ``eco1`` in run 33.
+* The base's whole sign-off run judged the bench of before ``test=acquire``
+  and ``test=ratio_stop``.
+* The kit's extra DRC rules and the density rules were not run, and no
+  run with the release bars was made of release 1.2.
 
-The records are ``runs/08_power.rst`` and ``runs/09_release.rst`` for
-release 1.1, and
+The record of release 1.2 is ``runs/10_acquisition.rst``. The records are
+``runs/08_power.rst`` and ``runs/09_release.rst`` for release 1.1, and
 ``runs/05_closure.rst``, ``runs/06_late_changes.rst`` and
 ``runs/07_release.rst`` for release 1.0.

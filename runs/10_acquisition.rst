@@ -125,6 +125,14 @@ eco-equiv``). The clock report fails on the same rows as release 1.1, with
 the same skew figures (531.5 ps on the base, 531.7 ps on ``eco1``), since
 the tree is unchanged.
 
+A clean clone of 397c126 with an empty build folder then ran the base's
+part of ``make ci`` that follows sign-off's checks (``make place
+check-floorplan check-scan check-four-state check-utilization``, then
+``make route final check-route equiv-final``) in 13 minutes beside run 48.
+Both syntheses gave the same netlists as the project folder's, and the
+placed and final DEF files have the same MD5 sums (b328ef8d and 96601c4c),
+so the mended base rebuilds from committed files. Every check passed.
+
 Run 45: base, whole, with the bench of before the new tests
 -----------------------------------------------------------
 
@@ -181,3 +189,34 @@ The ratio gate mutant of ``u_tx.g_pin[82]`` is caught now, by
 ``test=ratio_stop``, and no mutant of the alignment loop survives. The
 survivors are the crossbar select gate's compare and the two of the
 schedule SRAM's read enable during an AHB-Lite write.
+
+Run 48: ``eco2``, whole, with ``--record``
+------------------------------------------
+
+At e064bf6 on 6 cores, on run 44's ``eco2`` layout: SIGNOFF PASS, 30 checks, in
+76 minutes, with a peak of 36.1 GiB
+(``excerpts/48_signoff_eco2_record.txt``). The run wrote ``eco2``'s rows of
+``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco2``, run 37 (release 1.1)
+     - ``eco2``, run 48
+   * - setup, hold (worst mode and corner)
+     - +0.109 ns, +0.100 ns
+     - +0.109 ns, +0.100 ns
+   * - power on the workload
+     - 101.21 mW
+     - 101.29 mW
+   * - cells added, removed, resized, moved (sign-off's frozen figures)
+     - 688, 0, 3, 0
+     - 690, 0, 4, 0
+   * - mutants caught, all and control
+     - 30 of 30, 16 of 20
+     - 30 of 30, 17 of 20
+
+As on ``eco1``, the ratio gate mutant is caught, and the survivors are the
+crossbar select gate's compare and the two of the schedule SRAM's read
+enable.

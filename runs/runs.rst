@@ -463,6 +463,15 @@ Runs
      - 311 gcells (fresh global route of the routed revision, run 44)
      - 0
      - 2,887,884
+   * - 48
+     - e064bf6
+     - eco2, whole sign-off with ``--record`` on 6 cores: SIGNOFF PASS, 30 checks, 101.29 mW; mutants 30 of 30, control 17 of 20
+     - +0.109
+     - 0
+     - +0.100
+     - 662 gcells (fresh global route of the routed revision, run 44)
+     - 0
+     - 2,896,583
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
