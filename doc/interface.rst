@@ -128,9 +128,13 @@ Ports
 Port timing
 -----------
 
-All core ports are registered at the block edge, in and out, except the
-cable inputs, whose first stage lies near mid-width. The budgets count from
-the mean clock arrival at the block's registers.
+All core ports are registered at the block edge, in and out, with three
+exceptions. The cable inputs' first stage lies near mid-width.
+``frame_sync`` is registered in the alignment loop near the block's centre,
+through three gates that take its strobe grid check. ``rx_strobe`` feeds
+that check and a register of the loop there as well as its register at the
+edge. The budgets count from the mean clock arrival at the block's
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -336,12 +340,14 @@ Requests that meet on one resource
    * - ``frame_sync`` one slot early, in any slot including the last
      - the next slot pair is left out; at the last slot the frame ends at
        once
-   * - ``frame_sync`` off the slot grid: at an odd offset while locked, or
-       at the port in the same cycle as ``rx_strobe`` while the loop
-       searches
-     - ignored, SYNC_PHASE set; a searching loop searches on and acquires
-       on the first ``frame_sync`` that is not at the port with
-       ``rx_strobe``
+   * - ``frame_sync`` off the slot grid: at an odd offset while locked, or,
+       while the loop searches, one that is not one cycle after
+       ``rx_strobe`` and without it, which includes every ``frame_sync``
+       while the strobes are stopped
+     - ignored, SYNC_PHASE set, and a searching loop searches on. After a
+       core reset the first ``frame_sync`` that can acquire is at the port
+       in the second cycle after the core leaves reset, with ``rx_strobe``
+       in the first
    * - ``frame_sync`` missing for a frame
      - the frame counter runs on unchanged
    * - AHB write to a ratio, and the boundary, in one cycle

@@ -252,12 +252,15 @@ Alignment loop
 
 ``frame_sync`` is a pulse of one cycle, one cycle ahead of the strobe that
 carries slot 0 of a board frame. After a core reset the loop searches. While
-it searches, a ``frame_sync`` that is at the port in the same cycle as
-``rx_strobe`` is off the slot grid: it is ignored, sets sticky SYNC_PHASE,
-and the loop searches on. The first ``frame_sync`` that is not at the port
-with ``rx_strobe`` makes its own registered cycle a boundary cycle W, and the
-loop is then locked. While no strobes come there is no grid to check
-against, and the first ``frame_sync`` acquires. A locked loop expects
+it searches, a ``frame_sync`` is on the strobe grid when ``rx_strobe`` was at
+the port in the cycle before it and is not at the port in its own cycle. The
+first such ``frame_sync`` makes its own registered cycle a boundary cycle W,
+and the loop is then locked. Any other ``frame_sync`` that comes while the
+loop searches, with a strobe, or while the strobes are stopped, is off the
+slot grid: it is ignored, sets sticky SYNC_PHASE, and the loop searches on.
+The loop registers ``rx_strobe`` itself, so the first ``frame_sync`` that
+can acquire after a core reset is at the port in the second cycle after the
+core leaves reset, with ``rx_strobe`` in the first. A locked loop expects
 ``frame_sync`` in the cycle with fc = 2 x SLOTS - 1 (registered at the port,
 so in W). A ``frame_sync`` seen at fc = y is handled as follows, with
 x = (y + 1) mod 2 x SLOTS.

@@ -31,17 +31,27 @@ module tdm_align #(
     localparam [ENTRY_BITS-1:0] ONE = 1;
     localparam [ENTRY_BITS-1:0] THREE = 3;
 
-    // frame sync register, and the receive strobe of the same port cycle
+    // frame sync register, and the loop's own receive strobe register
+    // While the loop searches, the frame sync register takes only a frame sync on the strobe grid,
+    // one with the receive strobe at the port in the cycle before it and not in its own cycle. Any
+    // other is ignored and flagged through a register of its own. Acquisition then needs no gate
+    // beyond the frame sync register, which keeps the broadcast's reserve.
     reg sync_q;
     reg strobe_q;
+    reg stray_q;
+
+    wire on_grid = strobe_q & ~rx_strobe;
+    wire locked_next;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sync_q <= 1'b0;
             strobe_q <= 1'b0;
+            stray_q <= 1'b0;
         end else begin
-            sync_q <= frame_sync;
+            sync_q <= frame_sync & (locked_next | on_grid);
             strobe_q <= rx_strobe;
+            stray_q <= frame_sync & ~locked_next & ~on_grid;
         end
     end
 
@@ -54,12 +64,7 @@ module tdm_align #(
     reg even_entry;
 
     // decisions of this cycle
-    // While the loop searches, a frame sync registered together with a receive strobe is off
-    // the slot grid: it is ignored and the search goes on. Without strobes there is no grid, and
-    // any frame sync is taken. The loop keeps its own strobe register, beside the frame sync
-    // register, so that the broadcast does not start in the receive band.
-    wire off_grid_search = sync_q & ~locked & strobe_q;
-    wire acquire = sync_q & ~locked & ~strobe_q;
+    wire acquire = sync_q & ~locked;
     wire slot_repeat = sync_q & late_entry;
     wire slot_skip = sync_q & early_entry;
     wire skip_to_boundary = sync_q & wrap_entry;
@@ -69,7 +74,7 @@ module tdm_align #(
     assign tx_restart = bnd;
     assign tx_back = slot_repeat;
     assign tx_fwd = slot_skip;
-    assign sync_phase_err = (sync_q & even_entry) | off_grid_search;
+    assign sync_phase_err = (sync_q & even_entry) | stray_q;
     assign sync_slip = slot_repeat | slot_skip | skip_to_boundary;
 
     // frame counter
@@ -86,7 +91,7 @@ module tdm_align #(
             fc_next = fc;
     end
 
-    wire locked_next = locked | acquire;
+    assign locked_next = locked | acquire;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

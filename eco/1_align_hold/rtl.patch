@@ -14,9 +14,9 @@
      localparam [ENTRY_BITS-1:0] ONE = 1;
 -    localparam [ENTRY_BITS-1:0] THREE = 3;
  
-     // frame sync register, and the receive strobe of the same port cycle
-     reg sync_q;
-@@ -53,6 +54,13 @@
+     // frame sync register, and the loop's own receive strobe register
+     // While the loop searches, the frame sync register takes only a frame sync on the strobe grid,
+@@ -63,6 +64,13 @@
      reg wrap_entry;
      reg even_entry;
  
@@ -28,9 +28,9 @@
 +    wire skip_held = correction_held & ~held_repeat;
 +
      // decisions of this cycle
-     // While the loop searches, a frame sync registered together with a receive strobe is off
-     // the slot grid: it is ignored and the search goes on. Without strobes there is no grid, and
-@@ -65,10 +73,13 @@
+     wire acquire = sync_q & ~locked;
+     wire slot_repeat = sync_q & late_entry;
+@@ -70,10 +78,13 @@
      wire skip_to_boundary = sync_q & wrap_entry;
      wire in_phase_sync = sync_q & last_entry;
  
@@ -44,10 +44,10 @@
 -    assign tx_fwd = slot_skip;
 +    assign tx_back = repeat_held & last_entry & ~sync_q;
 +    assign tx_fwd = 1'b0;
-     assign sync_phase_err = (sync_q & even_entry) | off_grid_search;
+     assign sync_phase_err = (sync_q & even_entry) | stray_q;
      assign sync_slip = slot_repeat | slot_skip | skip_to_boundary;
  
-@@ -76,10 +87,8 @@
+@@ -81,10 +92,8 @@
      always @* begin
          if (bnd)
              fc_next = {ENTRY_BITS{1'b0}};
@@ -60,7 +60,7 @@
          else if (locked)
              fc_next = fc + ONE;
          else
-@@ -108,6 +117,19 @@
+@@ -113,6 +122,19 @@
          end
      end
  
