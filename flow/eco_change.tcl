@@ -4,6 +4,7 @@ source flow/corners.tcl
 read_corner_libraries
 read_db $::env(ECO_START_DB)
 set ::clock_tree_built 1
+set align_reserve $eco_align_reserve
 read_sdc $flow_sdc
 set_propagated_clock [all_clocks]
 set_corner_rc
@@ -626,7 +627,8 @@ report_checks -path_delay max -corner slow -fields {fanout cap slew} >> $build/r
 
 # timing repair on the extracted wires
 # The repair aims at zero slack, not at the flow's margins, so that it mends what the patch broke
-# and leaves the paths that met alone: each cell it touches counts against the change limit.
+# and leaves the paths that met alone: each cell it touches counts against the change limit. The
+# alignment broadcast's constraint holds its reserve and the stage's guard on it.
 set patched_cells [cell_states]
 set patched_nets [net_prints]
 global_route -start_incremental

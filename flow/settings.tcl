@@ -139,6 +139,12 @@ set capture_clock_delay_cell sg13g2_buf_2
 set routed_setup_margin 0.03
 set routed_hold_margin 0.05
 
+# late changes
+# The change stage repairs the alignment broadcast against its reserve with 0.1 ns in hand. Its
+# repair times the copied gates' new wires by estimate, which read 34 ps better than their
+# extraction after routing on eco1 and left the broadcast under its reserve.
+set eco_align_reserve 1.3
+
 # Metal1 carries the rails and the cell pins. Signals use Metal2 to Metal5.
 set layer_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.15 Metal5 0.15}
 set fill_cells {sg13g2_fill_1 sg13g2_fill_2}

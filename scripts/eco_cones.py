@@ -1254,7 +1254,7 @@ def main():
         source = new_ends[end][pin][1]
         # A buffer that feeds the end alone, such as a hold buffer, stays in front of it. The new
         # logic then drives the first such buffer, and reads no net behind it, which would close
-        # a loop.
+        # a loop. An input port's buffer stays on its port, so the new logic reads its output.
         behind = set()
         while net is not None:
             driver = database.drivers.get(net)
@@ -1262,6 +1262,9 @@ def main():
                 break
             master = masters[database.cells[driver[0]]]
             if master.kind != "buffer":
+                break
+            feeding = database.drivers.get(database.pins[driver[0]][master.inputs[0]])
+            if feeding is None or feeding[0] is None:
                 break
             behind.add(net)
             name, pin = driver[0], master.inputs[0]
