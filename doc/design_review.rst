@@ -150,10 +150,9 @@ Second review
      - A one-cycle phase error after reset could not be corrected by
        whole-slot steps.
      - serious
-     - The loop acquires its phase from the first ``frame_sync`` that is
-       not at the port with a receive strobe; an off-grid ``frame_sync`` is
-       ignored and flagged.
-     - ``test=align``, ``test=acquire``
+     - The loop acquires its phase only from a ``frame_sync`` on the strobe
+       grid; any other is ignored and flagged.
+     - ``test=align``, ``test=acquire``, ``test=stopped_stray``
    * - S4
      - Pages with different commit layouts read each other's frames in the
        wrong places after a switch.

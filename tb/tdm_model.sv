@@ -377,6 +377,7 @@ module tdm_model #(
     bit       w;
     bit       repeat_now;
     bit       skip_now;
+    bit       acquire;
     int       fc_next;
     bit [4:0] sure;
     bit [4:0] maybe;
@@ -400,13 +401,16 @@ module tdm_model #(
     tx_load_valid = '0;
 
     // alignment loop
+    // A searching loop acquires only on a frame_sync with rx_strobe in the port cycle before it
+    // (rxs_q2) and none in its own, so one that comes while the strobes are stopped is ignored.
+    acquire = !locked && fs_q && rxs_q2 && !rxs_q1;
     if (!locked) begin
       fc_next = fc;
-      if (fs_q && rxs_q1) begin
-        sure[SYNC_PHASE] = 1;
-      end else if (fs_q) begin
+      if (acquire) begin
         w = 1;
         fc_next = 0;
+      end else if (fs_q) begin
+        sure[SYNC_PHASE] = 1;
       end
     end else begin
       fc_next = (fc == FRAME - 1) ? 0 : fc + 1;
@@ -671,7 +675,7 @@ module tdm_model #(
       rx_event = RX_NONE;
     end
 
-    if (!locked && fs_q && !rxs_q1)
+    if (acquire)
       locked = 1;
     fc = fc_next;
     w_prev = w;

@@ -1397,23 +1397,88 @@ module tdm_tb;
     expect_status("board frames after the core reset", 1, 1);
     expect_sticky(0, SYNC_PHASE | SYNC_SLIP);
 
-    // no strobes, so the board's first frame_sync acquires
+    // no strobes, so two of the board's frame_sync pulses are ignored
     board_drop_sync = 1 << 30;
     board_no_strobes = 1;
     core_reset_pulse(5);
     wait_fab(6);
     expect_status("core reset without strobes", 0, 0);
-    released = int'(model.cycle);
     board_drop_sync = 0;
+    wait_cycles(2 * FRAME);
+    board_drop_sync = 1 << 30;
+    expect_stray("board frames without strobes");
+
+    // strobes and frame_sync back together in mid-frame, so that the first frame_sync acquires
+    while (board_ph < 4 || board_ph > FRAME - 12)
+      @(negedge core_clk);
+    board_no_strobes = 0;
+    board_drop_sync = 0;
+    released = int'(model.cycle);
     wait_lock();
     checks++;
-    if (int'(model.cycle) - released > FRAME + 4)
-      fail("without strobes, the board's first frame_sync did not acquire");
-    wait_periods(2);
-    board_no_strobes = 0;
+    if (int'(model.cycle) - released > FRAME)
+      fail("once the strobes ran again, the board's first frame_sync did not acquire");
     wait_periods(2);
     expect_status("strobes back", 1, 1);
     expect_sticky(0, SYNC_PHASE | SYNC_SLIP);
+  endtask
+
+  // A frame_sync in a strobe cycle of the board while both strobes are stopped must not lock the
+  // loop off the strobe grid. Cycle 0 is the first cycle without the board's strobe.
+  task automatic test_stopped_stray();
+    int        restart;
+    int        first_sync;
+    bit [31:0] sticky;
+    board_drop_sync = 1 << 30;
+    bring_up(20 + rnd_below(FRAME));
+    wait_cycles(rnd_below(FRAME));
+
+    // strobes stopped from cycle 0, a frame_sync in cycle 4
+    @(negedge core_clk);
+    #1;
+    if (board_ph % 2 == 1) begin
+      @(negedge core_clk);
+      #1;
+    end
+    board_no_strobes = 1;
+    repeat (4) @(negedge core_clk);
+    #1;
+    board_stray = 1;
+
+    // strobes and the board's frames back from an even cycle
+    restart = 6 + 2 * rnd_below(FRAME + 1);
+    repeat (restart - 4) @(negedge core_clk);
+    #1;
+    checks++;
+    if (board_stray || board_ph % 2 == 1)
+      fail("the stray frame_sync was not sent in a strobe cycle of the board");
+    first_sync = restart + FRAME - 1 - board_ph;
+    board_no_strobes = 0;
+    board_drop_sync = 0;
+    $display("stopped_stray: strobes back in cycle %0d, the board's frame_sync from cycle %0d", restart, first_sync);
+
+    // acquired on the first regular frame_sync, in phase from the second
+    wait_cycles(2 * FRAME + 4);
+    expect_status("two board frames after the stray frame_sync", 1, 1);
+    wait_cycles(28 * FRAME);
+    expect_status("30 board frames after the stray frame_sync", 1, 1);
+    read_value(STICKY, sticky);
+    checks++;
+    if (!sticky[3] || sticky[4])
+      fail($sformatf("30 board frames after the stray frame_sync: STICKY 0x%02h, SYNC_PHASE alone was meant",
+                     sticky));
+    expect_sticky(SYNC_PHASE, SYNC_SLIP);
+
+    // regular frames set no SYNC_PHASE
+    clear_sticky(SYNC_PHASE);
+    wait_cycles(4 * FRAME);
+    read_value(STICKY, sticky);
+    checks++;
+    if (sticky[3] || sticky[4])
+      fail($sformatf("four board frames after the clear: STICKY 0x%02h, SYNC_PHASE and SYNC_SLIP clear were meant",
+                     sticky));
+    expect_sticky(0, SYNC_PHASE | SYNC_SLIP);
+    expect_status("four board frames after the clear", 1, 1);
   endtask
 
   task automatic test_ratios();
@@ -1996,6 +2061,7 @@ module tdm_tb;
         "capture": test_capture();
         "acquire": test_acquire();
         "ratio_stop": test_ratio_stop();
+        "stopped_stray": test_stopped_stray();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       wait_cycles(4 * FRAME);

@@ -33,8 +33,8 @@
      lost_words = 0;
      rx_frame = 0;
      rx_frame_start = 0;
-@@ -409,31 +421,60 @@
-         fc_next = 0;
+@@ -413,31 +425,60 @@
+         sure[SYNC_PHASE] = 1;
        end
      end else begin
 +      int x = (fc + 1) % FRAME;
@@ -199,7 +199,7 @@
    // a point from which a register access finishes before the next boundary
    function automatic bit quiet();
      if (model.locked)
-@@ -1902,6 +1972,203 @@
+@@ -1967,6 +2037,203 @@
      expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE);
    endtask
  
@@ -403,7 +403,7 @@
    // board and bench state at the start of a test
    function automatic void clear_board();
      board_on = 0;
-@@ -1916,6 +2183,7 @@
+@@ -1981,6 +2248,7 @@
      board_tx_pause = 0;
      board_tx_frames = 0;
      board_tx_hold = 0;
@@ -411,10 +411,10 @@
      board_stray = 0;
      board_no_strobes = 0;
      for (int p = 0; p < PAGES; p++)
-@@ -1996,6 +2264,10 @@
-         "capture": test_capture();
+@@ -2062,6 +2330,10 @@
          "acquire": test_acquire();
          "ratio_stop": test_ratio_stop();
+         "stopped_stray": test_stopped_stray();
 +        "hold_span": test_hold_span();
 +        "hold_second": test_hold_second();
 +        "hold_boundary": test_hold_boundary();

@@ -7,7 +7,7 @@
 -      "+test=core_reset",
 -      "+test=fab_reset",
 +      "+test=core_reset+fab_reset",
-       "+test=align+acquire",
+       "+test=align+acquire+stopped_stray",
        "+test=ratios",
        "+test=pages",
        "+test=regs+capture+ratio_stop",

@@ -36,7 +36,7 @@
      holds = 0;
      dropped = 0;
      discarded = 0;
-@@ -596,7 +604,8 @@
+@@ -600,7 +608,8 @@
        end
      end
  
@@ -46,7 +46,7 @@
      if (txs_q) begin
        bit h = !tag;
        tx_load = '1;
-@@ -607,11 +616,19 @@
+@@ -611,11 +620,19 @@
            tx_out[p] = 0;
            tx_out_known[p] = 1;
            tx_out_src[p] = -1;
@@ -68,7 +68,7 @@
          end
        end
      end
-@@ -626,6 +643,7 @@
+@@ -630,6 +647,7 @@
          txb_valid[h][p][s] = v;
          txb_out[h][p][s] = v & txw_bit[now][l];
          txb_known[h][p][s] = !v || txw_known[now][l];
@@ -76,7 +76,7 @@
          txb_src[h][p][s] = v ? txw_src[now][l] : -1;
        end
        txw_pending[now] = 0;
-@@ -686,8 +704,6 @@
+@@ -690,8 +708,6 @@
        int q = period_id % RING;
        period_len[q] = int'(cycle) - period_start;
        period_start = int'(cycle);
@@ -137,7 +137,7 @@
    // a point from which a register access finishes before the next boundary
    function automatic bit quiet();
      if (model.locked)
-@@ -1586,16 +1615,26 @@
+@@ -1651,16 +1680,26 @@
      end
      expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
  
@@ -167,7 +167,7 @@
      wait_periods(5);
      if (model.corrections != corrections + 3)
        fail("a frame_sync three slots late did not give three corrections");
-@@ -2169,6 +2208,208 @@
+@@ -2234,6 +2273,208 @@
      expect_sticky(0, SYNC_PHASE | SYNC_SLIP | COMMIT_LOST);
    endtask
  
@@ -376,7 +376,7 @@
    // board and bench state at the start of a test
    function automatic void clear_board();
      board_on = 0;
-@@ -2186,6 +2427,9 @@
+@@ -2251,6 +2492,9 @@
      board_syncs.delete();
      board_stray = 0;
      board_no_strobes = 0;
@@ -386,7 +386,7 @@
      for (int p = 0; p < PAGES; p++)
        image_loaded[p] = 0;
    endfunction
-@@ -2268,6 +2512,9 @@
+@@ -2334,6 +2578,9 @@
          "hold_second": test_hold_second();
          "hold_boundary": test_hold_boundary();
          "hold_reset": test_hold_reset();
