@@ -18,17 +18,19 @@ Release 1.2
 -----------
 
 Release 1.2 has the pins, outline, SRAM places, supply grid and clock tree
-of release 1.1. Its one change is the alignment loop's acquisition: while
-the loop searches, a ``frame_sync`` at the port in the same cycle as
-``rx_strobe`` is ignored and sets SYNC_PHASE, so a stray pulse from the
-board no longer locks the loop off the strobe grid. For the chip:
+of release 1.1. Its one change is the alignment loop's acquisition. While
+the loop searches, a ``frame_sync`` acquires only when ``rx_strobe`` was at
+the port in the cycle before it and is not in its own cycle. Any other
+``frame_sync`` is ignored and sets SYNC_PHASE, so a stray pulse from the
+board, with the strobes running or stopped, no longer locks the loop off the
+strobe grid. For the chip:
 
-* ``rx_strobe``'s input buffer now also feeds a register in the alignment
-  loop near the block's centre. The pin still drives that one buffer, and
-  the timing of the new branch against the pin's budget comes with the new
-  views.
-* The timing models, netlist, SPEF and SDC views must be built again for
-  every revision (``make views``); they were not built for release 1.2.
+* ``frame_sync`` reaches its register in the alignment loop, near the
+  block's centre, through three gates, and ``rx_strobe``'s input buffer also
+  feeds those gates and a register of the loop. Both pins keep their
+  budgets below.
+* The timing models, netlist, SPEF, SDC, LEF and GDS views are new for every
+  revision (``make views``).
 * Clock arrivals are those of release 1.1 (below).
 
 Release 1.1

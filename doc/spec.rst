@@ -727,7 +727,8 @@ The held action is decoded from the two hold flops and the registered frame
 counter flags, which are all ready at the start of the cycle. The frame sync
 register enters the boundary through one AND-OR term and the repeat through
 one gate (the in-phase ``frame_sync`` that cancels it), so the path to the
-broadcast is no deeper than in the base revision.
+broadcast is no deeper than in the base revision and keeps the 1.2 ns that
+the loop reserves for two added gate levels.
 
 Previous bit
 ~~~~~~~~~~~~

@@ -472,6 +472,51 @@ Runs
      - 662 gcells (fresh global route of the routed revision, run 44)
      - 0
      - 2,896,583
+   * - 49
+     - b10b0ba with an uncommitted RTL change
+     - base, mend with an acquisition register beside the frame sync register: the broadcast again through three copied gates, 1.317 ns of reserve; dropped
+     - +0.114
+     - 0
+     - +0.090
+     - 300 gcells (fresh global route of the routed base)
+     - 0
+     -
+   * - 50
+     - 256062b
+     - base, mend with the grid check ahead of the frame sync register: the patch script closed a loop through the frame_sync input buffer and stopped
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 51
+     - 256062b with 89106a1's input-buffer change alone
+     - base, eco1 and eco2: 1.982 ns of broadcast reserve on the base; eco1 1.177 ns, as its repair ran on estimated wires
+     - +0.116
+     - 0
+     - +0.090
+     -
+     - 0
+     -
+   * - 52
+     - 89106a1
+     - base, eco1 and eco2 on the grid-check mend, repaired with 0.1 ns above the reserve: 1.982, 1.302 and 1.304 ns of reserve
+     - +0.116
+     - 0
+     - +0.090
+     - 657, 523, 511 gcells (fresh global route of the routed revisions)
+     - 0
+     - 2,887,692
+   * - 53
+     - 89106a1
+     - fresh global route of release 1.1's routed base with one buffer added on one of three nets: 596, 387 and 596 gcells against 283 without it
+     -
+     -
+     -
+     - 283 to 596 gcells
+     -
+     -
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -483,6 +528,7 @@ to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
 ``06_late_changes.rst``, runs 17 to 22, 24 and 25 (the rebuild from a
 clean clone and the release runs) in ``07_release.rst``, runs 26 to 32
 (release 1.1) in ``08_power.rst``, runs 33 to 40 (whole and release runs
-of release 1.1) in ``09_release.rst``, and runs 41 on (the acquisition mend,
-release 1.2) in ``10_acquisition.rst``. The overflow of runs 33 to 40 and
-44 is that of ``make report-overflow`` on the routed revision.
+of release 1.1) in ``09_release.rst``, runs 41 to 48 (the first acquisition
+mend) in ``10_acquisition.rst``, and runs 49 on (acquisition on the strobe
+grid) in ``11_strobe_grid.rst``. The overflow of runs 33 to 40, 44, 49 and
+52 is that of ``make report-overflow`` on the routed revision.
