@@ -58,7 +58,7 @@
       "+test=conflict",
       "+test=core_reset",
       "+test=fab_reset",
-      "+test=align+acquire+stopped_stray",
+      "+test=align+acquire+stopped_stray+grid_edges",
       "+test=ratios",
       "+test=pages",
       "+test=regs+capture+ratio_stop",

@@ -189,9 +189,11 @@ module tdm_tb;
   int board_tx_hold;
   bit board_stray;
   bit board_no_strobes;
+  bit board_strobe_pair;
 
   task automatic drive_board();
     bit strobe = 0;
+    bit extra_strobe = 0;
     bit sync = 0;
     bit tx_pass = 1;
     rx_data = {rnd(), rnd(), rnd()};
@@ -219,6 +221,11 @@ module tdm_tb;
           sync = 1;
           board_stray = 0;
         end
+        if (board_strobe_pair && !strobe) begin
+          sync = 1;
+          extra_strobe = 1;
+          board_strobe_pair = 0;
+        end
 
         // transmit strobe pause
         if (board_ph == 0 && board_tx_frames > 0) begin
@@ -243,7 +250,7 @@ module tdm_tb;
     end
     if (board_no_strobes)
       strobe = 0;
-    rx_strobe = strobe;
+    rx_strobe = strobe | extra_strobe;
     tx_strobe = strobe & tx_pass;
     frame_sync = sync;
   endtask
@@ -1481,6 +1488,109 @@ module tdm_tb;
     expect_status("four board frames after the clear", 1, 1);
   endtask
 
+  // one frame_sync with rx_strobe in its own cycle and in the cycle before, while the loop searches
+  task automatic send_strobe_pair();
+    bit strobe_before = 0;
+    bit sent = 0;
+    wait_cycles(rnd_below(8));
+    #1;
+    board_strobe_pair = 1;
+    while (!sent) begin
+      @(posedge core_clk);
+      if (frame_sync) begin
+        sent = 1;
+        checks++;
+        if (!strobe_before || !rx_strobe)
+          fail($sformatf("strobe pair: rx_strobe %0d before and %0d with the frame_sync, 1 and 1 were meant",
+                         strobe_before, rx_strobe));
+      end
+      strobe_before = rx_strobe;
+    end
+    board_drop_sync = 1 << 30;
+    wait_cycles(4);
+  endtask
+
+  // Core reset with the strobes running, released so that the board's frame_sync is at the port in
+  // the given cycle after the release. Cycle 1 is sampled at the first core clock edge after the
+  // release; the synchronized reset rises at the second, so cycle 3 is the first the loop sees.
+  task automatic reset_before_sync(int sync_cycle);
+    bit strobes [8];
+    bit syncs [8];
+    board_drop_sync = 1 << 30;
+    @(negedge core_clk);
+    #1;
+    core_rst_n = 0;
+    wait_fab(5);
+    do begin
+      @(negedge core_clk);
+      #1;
+    end while (board_ph != FRAME + 1 - sync_cycle || board_gap != 0);
+    board_drop_sync = 0;
+    core_rst_n = 1;
+    for (int c = 1; c <= sync_cycle; c++) begin
+      @(posedge core_clk);
+      strobes[c] = rx_strobe;
+      syncs[c] = frame_sync;
+    end
+    board_drop_sync = 1 << 30;
+    checks++;
+    for (int c = 1; c < sync_cycle; c++)
+      if (syncs[c])
+        fail($sformatf("core reset: frame_sync in cycle %0d after the release", c));
+    if (!syncs[sync_cycle] || !strobes[sync_cycle - 1] || strobes[sync_cycle])
+      fail($sformatf("core reset: frame_sync %0d in cycle %0d and rx_strobe %0d before it and %0d with it, 1, 1 and 0 were meant",
+                     syncs[sync_cycle], sync_cycle, strobes[sync_cycle - 1], strobes[sync_cycle]));
+    wait_fab(6);
+  endtask
+
+  task automatic expect_sync_phase_clear(string step);
+    bit [31:0] sticky;
+    read_value(STICKY, sticky);
+    checks++;
+    if (sticky[3] || sticky[4])
+      fail($sformatf("%s: STICKY 0x%02h, SYNC_PHASE and SYNC_SLIP clear were meant", step, sticky));
+    expect_sticky(0, SYNC_PHASE | SYNC_SLIP);
+  endtask
+
+  // edges of the strobe grid while the loop searches: rx_strobe in the frame_sync's own cycle, and
+  // the first cycles after a core reset
+  task automatic test_grid_edges();
+    board_drop_sync = 1 << 30;
+    bring_up(20 + rnd_below(FRAME));
+    wait_cycles(rnd_below(FRAME));
+
+    // rx_strobe in the cycle before the frame_sync and in its own
+    send_strobe_pair();
+    expect_stray("frame_sync with rx_strobe in its own cycle too");
+
+    // regular frames acquire and stay in phase
+    board_drop_sync = 0;
+    wait_lock();
+    wait_periods(2);
+    expect_status("board frames after the strobe pair", 1, 1);
+    wait_periods(4);
+    expect_status("six board frames after the strobe pair", 1, 1);
+    expect_sync_phase_clear("six board frames after the strobe pair");
+
+    // frame_sync in the first cycle after the core leaves reset
+    reset_before_sync(3);
+    expect_stray("frame_sync in the first cycle after the core left reset");
+    board_drop_sync = 0;
+    wait_lock();
+    wait_periods(2);
+    expect_status("board frames after the reset edge", 1, 1);
+    expect_sync_phase_clear("board frames after the reset edge");
+
+    // frame_sync in the second cycle, rx_strobe in the first
+    reset_before_sync(4);
+    expect_status("frame_sync in the second cycle after the core left reset", 1, 0);
+    expect_sync_phase_clear("frame_sync in the second cycle after the core left reset");
+    board_drop_sync = 0;
+    wait_periods(2);
+    expect_status("board frames after the acquisition at the reset edge", 1, 1);
+    expect_sync_phase_clear("board frames after the acquisition at the reset edge");
+  endtask
+
   task automatic test_ratios();
     int rx_ratio [PINS];
     int tx_ratio [PINS];
@@ -1983,6 +2093,7 @@ module tdm_tb;
     board_tx_hold = 0;
     board_stray = 0;
     board_no_strobes = 0;
+    board_strobe_pair = 0;
     for (int p = 0; p < PAGES; p++)
       image_loaded[p] = 0;
   endfunction
@@ -2062,6 +2173,7 @@ module tdm_tb;
         "acquire": test_acquire();
         "ratio_stop": test_ratio_stop();
         "stopped_stray": test_stopped_stray();
+        "grid_edges": test_grid_edges();
         default: fail($sformatf("unknown test %s", tests[i]));
       endcase
       wait_cycles(4 * FRAME);

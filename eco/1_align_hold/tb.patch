@@ -108,16 +108,16 @@
      // entry issue
 --- a/tb/tdm_tb.sv
 +++ b/tb/tdm_tb.sv
-@@ -189,6 +189,7 @@
-   int board_tx_hold;
+@@ -190,6 +190,7 @@
    bit board_stray;
    bit board_no_strobes;
+   bit board_strobe_pair;
 +  int board_syncs [$];
  
    task automatic drive_board();
      bit strobe = 0;
-@@ -220,6 +221,12 @@
-           board_stray = 0;
+@@ -227,6 +228,12 @@
+           board_strobe_pair = 0;
          end
  
 +        // extra pulses that the loop registers at a chosen frame count, never dropped
@@ -129,7 +129,7 @@
          // transmit strobe pause
          if (board_ph == 0 && board_tx_frames > 0) begin
            board_tx_hold = board_tx_pause;
-@@ -589,6 +596,69 @@
+@@ -596,6 +603,69 @@
      end
    endtask
  
@@ -199,7 +199,7 @@
    // a point from which a register access finishes before the next boundary
    function automatic bit quiet();
      if (model.locked)
-@@ -1967,6 +2037,203 @@
+@@ -2077,6 +2147,203 @@
      expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE);
    endtask
  
@@ -403,18 +403,18 @@
    // board and bench state at the start of a test
    function automatic void clear_board();
      board_on = 0;
-@@ -1981,6 +2248,7 @@
+@@ -2091,6 +2358,7 @@
      board_tx_pause = 0;
      board_tx_frames = 0;
      board_tx_hold = 0;
 +    board_syncs.delete();
      board_stray = 0;
      board_no_strobes = 0;
-     for (int p = 0; p < PAGES; p++)
-@@ -2062,6 +2330,10 @@
-         "acquire": test_acquire();
+     board_strobe_pair = 0;
+@@ -2174,6 +2442,10 @@
          "ratio_stop": test_ratio_stop();
          "stopped_stray": test_stopped_stray();
+         "grid_edges": test_grid_edges();
 +        "hold_span": test_hold_span();
 +        "hold_second": test_hold_second();
 +        "hold_boundary": test_hold_boundary();

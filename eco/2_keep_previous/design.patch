@@ -7,7 +7,7 @@
 -      "+test=core_reset",
 -      "+test=fab_reset",
 +      "+test=core_reset+fab_reset",
-       "+test=align+acquire+stopped_stray",
+       "+test=align+acquire+stopped_stray+grid_edges",
        "+test=ratios",
        "+test=pages",
        "+test=regs+capture+ratio_stop",

@@ -87,16 +87,16 @@
        active_page = ctrl_page;
 --- a/tb/tdm_tb.sv
 +++ b/tb/tdm_tb.sv
-@@ -190,6 +190,8 @@
-   bit board_stray;
+@@ -191,6 +191,8 @@
    bit board_no_strobes;
+   bit board_strobe_pair;
    int board_syncs [$];
 +  int board_mute_from;
 +  int board_mute_to;
  
    task automatic drive_board();
      bit strobe = 0;
-@@ -237,6 +239,13 @@
+@@ -244,6 +246,13 @@
            board_tx_hold--;
          end
  
@@ -110,7 +110,7 @@
          board_ph = (board_ph + 1) % FRAME;
          if (board_ph == 2 && board_skip > 0) begin
            board_ph += board_skip;
-@@ -659,6 +668,26 @@
+@@ -666,6 +675,26 @@
      mark_loop();
    endfunction
  
@@ -137,7 +137,7 @@
    // a point from which a register access finishes before the next boundary
    function automatic bit quiet();
      if (model.locked)
-@@ -1651,16 +1680,26 @@
+@@ -1761,16 +1790,26 @@
      end
      expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
  
@@ -167,7 +167,7 @@
      wait_periods(5);
      if (model.corrections != corrections + 3)
        fail("a frame_sync three slots late did not give three corrections");
-@@ -2234,6 +2273,208 @@
+@@ -2344,6 +2383,208 @@
      expect_sticky(0, SYNC_PHASE | SYNC_SLIP | COMMIT_LOST);
    endtask
  
@@ -376,17 +376,17 @@
    // board and bench state at the start of a test
    function automatic void clear_board();
      board_on = 0;
-@@ -2251,6 +2492,9 @@
-     board_syncs.delete();
+@@ -2362,6 +2603,9 @@
      board_stray = 0;
      board_no_strobes = 0;
+     board_strobe_pair = 0;
 +    board_mute_from = -1;
 +    board_mute_to = -1;
 +    watch_pins = '0;
      for (int p = 0; p < PAGES; p++)
        image_loaded[p] = 0;
    endfunction
-@@ -2334,6 +2578,9 @@
+@@ -2446,6 +2690,9 @@
          "hold_second": test_hold_second();
          "hold_boundary": test_hold_boundary();
          "hold_reset": test_hold_reset();
