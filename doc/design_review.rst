@@ -152,7 +152,8 @@ Second review
      - serious
      - The loop acquires its phase only from a ``frame_sync`` on the strobe
        grid; any other is ignored and flagged.
-     - ``test=align``, ``test=acquire``, ``test=stopped_stray``
+     - ``test=align``, ``test=acquire``, ``test=stopped_stray``,
+       ``test=grid_edges``
    * - S4
      - Pages with different commit layouts read each other's frames in the
        wrong places after a switch.

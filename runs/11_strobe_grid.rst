@@ -122,6 +122,33 @@ on the base, and the two tree stages above its clock gate
 the base, with no sink added below them: the stage's rerouted signal wires
 changed what those clock wires see.
 
+Bench of the mend
+-----------------
+
+``test=stopped_stray`` gives the failing input: both strobes stop from an
+even cycle, a ``frame_sync`` comes in cycle 4, and the strobes and the
+board's frames return at a random even cycle up to two frames later. On
+release 1.2's RTL it read STATUS 0x100 two frames after the restart and
+SYNC_PHASE four frames after the flag was cleared. On the mended RTL it
+passed seeds 1 to 60 (Verilator, by hand), as did a copy of the bench built
+at ``SLOTS = 8`` on seeds 1 to 40. ``test=acquire`` now requires that a
+``frame_sync`` without strobes is ignored and flagged.
+
+Two mutants of the rule then passed every run: a grid check without its
+"not in its own cycle" clause, and a loop strobe register that resets to 1.
+``test=grid_edges`` (46c1097) adds a ``frame_sync`` with ``rx_strobe`` in its
+own cycle and the one before, and ``frame_sync`` pulses in the first and the
+second cycle after the core leaves reset. Both mutants fail it:
+
+.. code-block:: text
+
+   frame_sync with rx_strobe in its own cycle too: STATUS 0x100, LOCKED 0 and IN_PHASE 0 were meant
+   frame_sync in the first cycle after the core left reset: STATUS 0x100, LOCKED 0 and IN_PHASE 0 were meant
+
+The new tests join ``align+acquire``, so the base keeps 11 runs and the
+late changes 12. All runs pass on the base in Verilator, and the joined run
+passes on ``eco1`` and ``eco2`` in about 25 s.
+
 Run 53: how far one buffer moves the fresh global route
 -------------------------------------------------------
 
