@@ -184,3 +184,39 @@ busiest tiles stay those of the laid-out base (the west edge at y 500 to
 routed database can therefore be held to the release 1.1 count. The probe
 was a script of a few lines outside the project, run by hand; it is not
 part of the flow.
+
+Run 54: base, whole, with ``--record``
+--------------------------------------
+
+``signoff run signoff/piddock_tdm.toml --record -j 6`` at 46c1097, on run
+52's base layout with the final bench: SIGNOFF PASS, 29 checks, in 63
+minutes, with a peak of about 17 GiB sampled every 30 s
+(``excerpts/54_signoff_base_record.txt``). The run wrote the base's rows of
+``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base, run 45 (release 1.2's first mend)
+     - base, run 54
+   * - setup, hold (worst mode and corner)
+     - +0.111 ns, +0.100 ns
+     - +0.111 ns, +0.100 ns
+   * - power on the workload
+     - 101.14 mW
+     - 101.14 mW
+   * - synthesized cells
+     - 119,740
+     - 120,130
+   * - mutants caught, all and control
+     - 29 of 30, 16 of 20
+     - 30 of 30, 17 of 20
+   * - static IR drop, VDD
+     - 0.167%
+     - 0.167%
+
+The survivors are the crossbar select gate's compare and the two of the
+schedule SRAM's read enable during an AHB-Lite write, as on ``eco1`` and
+``eco2`` in runs 47 and 48. The grid's current density check
+(``make check-grid-em``) passes on this run's currents.

@@ -517,6 +517,15 @@ Runs
      - 283 to 596 gcells
      -
      -
+   * - 54
+     - 46c1097
+     - base, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 29 checks, 101.14 mW; mutants 30 of 30, control 17 of 20
+     - +0.111
+     - 0
+     - +0.100
+     - 657 gcells (fresh global route of the routed revision, run 52)
+     - 0
+     - 2,887,692
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
