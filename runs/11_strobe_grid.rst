@@ -220,3 +220,32 @@ The survivors are the crossbar select gate's compare and the two of the
 schedule SRAM's read enable during an AHB-Lite write, as on ``eco1`` and
 ``eco2`` in runs 47 and 48. The grid's current density check
 (``make check-grid-em``) passes on this run's currents.
+
+Run 55: ``eco1``, whole, with ``--record``
+------------------------------------------
+
+At a3d5fc4 on 6 cores, on run 52's ``eco1`` layout: SIGNOFF PASS, 30 checks,
+in 63 minutes, with a peak of 39.0 GiB in use
+(``excerpts/55_signoff_eco1_record.txt``). The run wrote ``eco1``'s rows of
+``signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``eco1``, run 47 (release 1.2's first mend)
+     - ``eco1``, run 55
+   * - setup, hold (worst mode and corner)
+     - +0.111 ns, +0.100 ns
+     - +0.111 ns, +0.100 ns
+   * - power on the workload
+     - 101.16 mW
+     - 101.17 mW
+   * - cells added, removed, resized, moved (sign-off's frozen figures)
+     - 37, 17, 4, 1
+     - 47, 17, 16, 7
+   * - mutants caught, all and control
+     - 30 of 30, 17 of 20
+     - 30 of 30, 17 of 20
+
+The survivors are those of the base in run 54.

@@ -526,6 +526,15 @@ Runs
      - 657 gcells (fresh global route of the routed revision, run 52)
      - 0
      - 2,887,692
+   * - 55
+     - a3d5fc4
+     - eco1, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 30 checks, 101.17 mW; mutants 30 of 30, control 17 of 20
+     - +0.111
+     - 0
+     - +0.100
+     - 523 gcells (fresh global route of the routed revision, run 52)
+     - 0
+     - 2,888,124
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
