@@ -26,27 +26,27 @@ with the flow's extraction.
    * - sign-off
      - SIGNOFF PASS, 29 checks (run 54)
      - SIGNOFF PASS, 30 checks (run 55)
-     - run 56 not ended yet
+     - SIGNOFF PASS, 30 checks (run 56)
    * - setup slack, worst mode and corner
      - +0.111 ns
      - +0.111 ns
-     -
+     - +0.109 ns
    * - hold slack, worst mode and corner
      - +0.100 ns
      - +0.100 ns
-     -
+     - +0.100 ns
    * - power on the workload (goal 125.0 mW)
      - 101.14 mW
      - 101.17 mW
-     -
+     - 101.30 mW
    * - static IR drop (limit 2%)
      - 0.167%
      - 0.167%
-     -
+     - 0.167%
    * - DRC (main rules), LVS
      - clean, clean
      - clean, clean
-     -
+     - clean, clean
    * - global route, gcells over capacity
      - 361 at the flow's stage (the laid-out base); 657 on a fresh global route of the routed revision (open)
      - 523 on a fresh global route of the routed revision (open)

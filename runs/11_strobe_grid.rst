@@ -249,3 +249,14 @@ in 63 minutes, with a peak of 39.0 GiB in use
      - 30 of 30, 17 of 20
 
 The survivors are those of the base in run 54.
+
+Run 56: ``eco2``, whole, with ``--record``
+------------------------------------------
+
+At b2c41db on 6 cores, on run 52's ``eco2`` layout: SIGNOFF PASS, 30 checks,
+in 68 minutes, with a peak of 39.5 GiB in use
+(``excerpts/56_signoff_eco2_record.txt``). The run wrote ``eco2``'s rows of
+``signoff.csv``: setup +0.109 ns, hold +0.100 ns, 101.30 mW, 690 cells
+added, none removed, 3 resized and none moved (run 48: 101.29 mW, 690, 0,
+4, 0). The mutant check caught 30 of 30 and 17 of 20, with the survivors
+of runs 54 and 55.

@@ -535,6 +535,15 @@ Runs
      - 523 gcells (fresh global route of the routed revision, run 52)
      - 0
      - 2,888,124
+   * - 56
+     - b2c41db
+     - eco2, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 30 checks, 101.30 mW; mutants 30 of 30, control 17 of 20
+     - +0.109
+     - 0
+     - +0.100
+     - 511 gcells (fresh global route of the routed revision, run 52)
+     - 0
+     - 2,896,835
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
