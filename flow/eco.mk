@@ -2,6 +2,12 @@
 # Revision N takes the patches of changes 1 to N, and starts from the routed database, synthesized
 # netlist and scan chains of the revision before it: the base flow's for revision 1.
 N ?= 1
+# release 1.1's gcells over capacity on a fresh global route, and register skew at the slow corner
+# in ps, of each revision (flow.mk)
+ECO1_OVERFLOW_LIMIT := 543
+ECO2_OVERFLOW_LIMIT := 578
+ECO1_SKEW_LIMIT := 531.7
+ECO2_SKEW_LIMIT := 528.5
 ECO_BASE_DB ?= $(ROUTED_DB)
 ECO_BASE_SYNTH ?= $(SYNTH_DIR)
 ECO_BASE_CHAINS ?= $(MEND_BUILD)/scan_chains.txt
@@ -46,19 +52,20 @@ build/eco$(1)/netlist/$$(DESIGN).v: $$(ECO$(1)_NETLIST_SCRIPT) $(3)/$$(DESIGN).v
 
 # functional patch, placement, routing and repair
 build/eco$(1)/flow/stamps/eco_change: flow/eco_change.tcl flow/corners.tcl $$(SETTINGS) \
-    scripts/eco_cones.py $(2) $(3)/$$(DESIGN).v $(4) build/eco$(1)/synth/$$(DESIGN).v \
+    scripts/eco_cones.py scripts/eco_rounds.sh scripts/route_overflow.tcl scripts/clock_report.tcl \
+    flow/final.tcl flow/path_classes.tcl flow/report_ties.tcl constraints/func.sdc flow/flow.mk flow/eco.mk \
+    $(2) $(3)/$$(DESIGN).v $(4) build/eco$(1)/synth/$$(DESIGN).v \
     $$(ECO$(1)_NEW_NETLIST) \
     constraints/piddock_tdm.sdc $$(FLOW_HOOK) FORCE
 	$$(stamp)
 
 build/eco$(1)/flow/11_change.odb build/eco$(1)/flow/scan_chains.txt &: build/eco$(1)/flow/stamps/eco_change
-	@mkdir -p build/eco$(1)/flow/logs
-	FLOW_BUILD=build/eco$(1)/flow ECO_REVISION=$(1) ECO_PREFIX=eco$(1)_ ECO_START_DB=$(2) \
+	ECO_REVISION=$(1) ECO_PREFIX=eco$(1)_ ECO_START_DB=$(2) \
 	    ECO_OLD_NETLIST=$(3)/$$(DESIGN).v ECO_NEW_NETLIST=$$(ECO$(1)_NEW_NETLIST) \
 	    ECO_START_CHAINS=$(4) ECO_SYNCHRONISERS=build/eco$(1)/synth/synchronisers.txt \
-	    ECO_REWIRE_ONLY=$$(if $$(ECO$(1)_NETLIST_SCRIPT),1,0) \
-	    $$(PNR) -log build/eco$(1)/flow/logs/eco_change.log flow/eco_change.tcl > /dev/null \
-	    || { tail -20 build/eco$(1)/flow/logs/eco_change.log; exit 1; }
+	    ECO_REWIRE_ONLY=$$(if $$(ECO$(1)_NETLIST_SCRIPT),1,0) PNR="$$(PNR)" \
+	    scripts/eco_rounds.sh build/eco$(1)/flow $$(ECO$(1)_OVERFLOW_LIMIT) $$(ECO$(1)_SKEW_LIMIT) \
+	        $$(ECO_RESERVE_LIMIT) $$(ECO_PLACE_ROUNDS)
 	@cat build/eco$(1)/flow/reports/eco_summary.txt
 
 # final views and GDS
@@ -67,12 +74,17 @@ build/eco$(1)/flow/final/$$(DESIGN).gds &: build/eco$(1)/flow/11_change.odb
 	$$(MAKE) --no-print-directory final ECO_VIEWS=1 FLOW_BUILD=build/eco$(1)/flow \
 	    ROUTED_DB=build/eco$(1)/flow/11_change.odb SYNTH_DIR=build/eco$(1)/synth
 
-# Each change adds or moves at most 1% of the start's cells and leaves no router violation.
+# Each change adds or moves at most 1% of the start's cells, leaves no router violation, and meets
+# its own timing and the limits of its placement rounds.
 eco$(1)-limits: build/eco$(1)/flow/11_change.odb
 	@awk '/^cells_(added|moved) /{ changed += $$$$2 } /^cells_limit /{ limit = $$$$2 } \
 	    /^(router|antenna)_violations /{ violations += $$$$2 } \
-	    END { printf "revision $(1): %d cells added or moved, limit %d, %d violations\n", changed, limit, violations; \
-	          exit !(limit > 0 && changed <= limit && violations == 0) }' \
+	    /^fresh_overflow /{ overflow = $$$$2; counted = 1 } /^fresh_overflow_limit /{ overflow_limit = $$$$2; bounded = 1 } \
+	    /^repaired_timing_met /{ timing_met = $$$$2 } \
+	    /^register_skew_ps /{ skew = $$$$2 } /^broadcast_reserve_ns /{ reserve = $$$$2 } /^round_meets_all /{ all = $$$$2 } \
+	    END { printf "revision $(1): %d cells added or moved, limit %d, %d violations, timing met %d, %s gcells over capacity on a fresh global route (limit %s), reserve %s ns, skew %s ps, meets all %d\n", \
+	              changed, limit, violations, timing_met, overflow, overflow_limit, reserve, skew, all; \
+	          exit !(limit > 0 && changed <= limit && violations == 0 && timing_met == 1 && all == 1 && counted && bounded && overflow <= overflow_limit) }' \
 	    build/eco$(1)/flow/reports/eco_summary.txt
 
 eco$(1): build/eco$(1)/flow/final/$$(DESIGN).gds eco$(1)-limits

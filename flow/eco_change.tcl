@@ -62,6 +62,22 @@ proc net_prints {} {
     return $prints
 }
 
+# A net's pins by cell and pin name, to tell the nets that only gained pins.
+proc net_pins {} {
+    global block
+    set pins {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            set names {}
+            foreach iterm [$net getITerms] {
+                lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+            }
+            dict set pins [$net getName] $names
+        }
+    }
+    return $pins
+}
+
 proc cell_states {} {
     global block
     set states {}
@@ -138,6 +154,7 @@ remove_fillers
 set start_cells [cell_states]
 set start_wires [wire_prints]
 set start_nets [net_prints]
+set start_pins [net_pins]
 
 # functional patch
 # The database is dumped for the netlist script, which compares the two synthesized netlists and
@@ -242,9 +259,36 @@ foreach line [split [read $channel] \n] {
 }
 close $channel
 
+# The constraints name cells by pattern, and were read before the patch made its cells: they are
+# read again, so that a register that the patch adds to the alignment loop is held to the
+# broadcast's reserve like the loop's other registers.
+read_sdc $flow_sdc
+set_propagated_clock [all_clocks]
+
 # new cells beside their loads
 # A cell goes to the middle of the placed cells that its output drives, or failing that of those
-# that drive it. Cells that feed only other new cells wait for those.
+# that drive it. Cells that feed only other new cells wait for those. A placement round above 0
+# (ECO_PLACE_ROUND) moves every new cell by the same whole number of the global router's gcells,
+# of 7.2 um, on a square spiral around that middle: round 1 one gcell down and left, round 8 one
+# up and right, rounds 9 to 24 two gcells out. The stage's caller tries rounds until the fresh
+# global route of the result meets its limit.
+proc spiral_offset {round} {
+    set points {{0 0}}
+    for {set ring 1} {[llength $points] <= $round} {incr ring} {
+        for {set i -$ring} {$i <= $ring} {incr i} {
+            for {set j -$ring} {$j <= $ring} {incr j} {
+                if {max(abs($i), abs($j)) == $ring} {
+                    lappend points [list $i $j]
+                }
+            }
+        }
+    }
+    return [lindex $points $round]
+}
+set place_round [expr {[info exists ::env(ECO_PLACE_ROUND)] ? $::env(ECO_PLACE_ROUND) : 0}]
+set gcell [expr {round(7.2 * [$block getDbUnitsPerMicron])}]
+lassign [spiral_offset $place_round] offset_x offset_y
+puts "placement round $place_round: new cells moved by $offset_x, $offset_y gcells"
 set core [$block getCoreArea]
 set pending $new_cells
 set use_drivers 0
@@ -282,6 +326,8 @@ while {[llength $pending]} {
         set master [$inst getMaster]
         set x [expr {round(([tcl::mathop::+ {*}$xs] / [llength $xs]) - [$master getWidth] / 2)}]
         set y [expr {round(([tcl::mathop::+ {*}$ys] / [llength $ys]) - [$master getHeight] / 2)}]
+        set x [expr {$x + $offset_x * $gcell}]
+        set y [expr {$y + $offset_y * $gcell}]
         set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
         set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
         $inst setLocation $x $y
@@ -575,14 +621,17 @@ proc legalise {movable} {
     }
 }
 
-# Nets whose pins changed or moved lose their wires, so that the router draws them again.
-proc reroute {states nets} {
+# Nets whose pins changed or moved lose their wires, so that the router draws them again. A net
+# that only gained pins, on cells that did not move, keeps its wire and the router joins the new
+# pins to it, so that its path, and what the wires beside it see, stay as they were.
+proc reroute {states nets pins} {
     global block touched build
     dict for {name print} [net_prints] {
         if {![dict exists $nets $name] || [dict get $nets $name] ne $print} {
             dict set touched $name 1
         }
     }
+    set changed {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[physical [$inst getMaster]]} {
@@ -590,22 +639,44 @@ proc reroute {states nets} {
         }
         set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
         if {![dict exists $states $name] || [dict get $states $name] ne $now} {
+            dict set changed $name 1
             foreach iterm [$inst getITerms] {
                 touch [$iterm getNet]
             }
         }
     }
     set count 0
+    set kept 0
     dict for {name flag} $touched {
         set net [$block findNet $name]
         if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
             continue
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        if {[$net getWire] eq "NULL"} {
+            incr count
+            continue
         }
-        incr count
+        set keep [dict exists $pins $name]
+        if {$keep} {
+            set present {}
+            foreach iterm [$net getITerms] {
+                dict set present [[$iterm getInst] getName]/[[$iterm getMTerm] getName] 1
+            }
+            foreach pin [dict get $pins $name] {
+                if {![dict exists $present $pin] || [dict exists $changed [string range $pin 0 [string last / $pin]-1]]} {
+                    set keep 0
+                    break
+                }
+            }
+        }
+        if {$keep} {
+            incr kept
+        } else {
+            odb::dbWire_destroy [$net getWire]
+            incr count
+        }
     }
+    puts "nets that keep their wires and gain pins: $kept"
     set touched {}
     global_route -end_incremental
     return $count
@@ -617,7 +688,7 @@ foreach name $new_cells {
 }
 legalise $movable
 set patch_nets $touched
-set rerouted [reroute $start_cells $start_nets]
+set rerouted [reroute $start_cells $start_nets $start_pins]
 puts "nets routed again after the patch: $rerouted"
 detailed_route -output_drc $build/reports/eco_change_drc.rpt -verbose 1
 write_corner_parasitics $build/parasitics/patched.spef
@@ -631,6 +702,7 @@ report_checks -path_delay max -corner slow -fields {fanout cap slew} >> $build/r
 # alignment broadcast's constraint holds its reserve and the stage's guard on it.
 set patched_cells [cell_states]
 set patched_nets [net_prints]
+set patched_pins [net_pins]
 global_route -start_incremental
 
 # Copied gates come without the buffer trees that the flow builds at placement, so the nets of the
@@ -655,7 +727,7 @@ dict for {name state} [cell_states] {
     }
 }
 legalise $movable
-set repaired [reroute $patched_cells $patched_nets]
+set repaired [reroute $patched_cells $patched_nets $patched_pins]
 puts "nets routed again after repair: $repaired"
 detailed_route -output_drc $build/reports/eco_repair_drc.rpt -verbose 1
 

@@ -144,30 +144,48 @@ $(FLOW_BUILD)/10_repair.odb: $(FLOW_BUILD)/stamps/routed_timing
 routed-timing: $(FLOW_BUILD)/10_repair.odb
 
 # the acquisition mend on the routed database
+# A change on a routed database must not leave the count of gcells over capacity on a fresh global
+# route (make report-overflow), or the skew of the balanced core registers at the slow corner (the
+# clock report), above release 1.1's figure for its revision, and keeps the alignment broadcast's
+# reserve of 1.2 ns (specification, section Late changes). Both figures move with changes far
+# smaller than a change: the count by hundreds when one cell is added or moved, the skew by tenths
+# of a picosecond when wires beside a tree net are routed again. The change stage therefore runs in
+# placement rounds, each with its new cells moved by whole gcells round their loads, until one
+# meets its timing and these limits (scripts/eco_rounds.sh).
+ECO_PLACE_ROUNDS := 25
+ECO_RESERVE_LIMIT := 1.2
+MEND_OVERFLOW_LIMIT := 283
+MEND_SKEW_LIMIT := 531.5
 MEND_BUILD := build/flow/mend
 $(MEND_BUILD)/stamps/eco_change: flow/eco_change.tcl flow/corners.tcl $(SETTINGS) scripts/eco_cones.py \
+    scripts/eco_rounds.sh scripts/route_overflow.tcl scripts/clock_report.tcl flow/final.tcl \
+    flow/path_classes.tcl flow/report_ties.tcl constraints/func.sdc flow/flow.mk \
     build/flow/10_repair.odb $(LAYOUT_SYNTH_DIR)/$(DESIGN).v build/flow/scan_chains.txt $(SYNTH_NETLIST) \
     constraints/piddock_tdm.sdc $(FLOW_HOOK) FORCE
 	$(stamp)
 
 $(MEND_BUILD)/11_change.odb $(MEND_BUILD)/scan_chains.txt &: $(MEND_BUILD)/stamps/eco_change
-	@mkdir -p $(MEND_BUILD)/logs
-	FLOW_BUILD=$(MEND_BUILD) ECO_REVISION=base ECO_PREFIX=mend_ ECO_START_DB=build/flow/10_repair.odb \
+	ECO_REVISION=base ECO_PREFIX=mend_ ECO_START_DB=build/flow/10_repair.odb \
 	    ECO_OLD_NETLIST=$(LAYOUT_SYNTH_DIR)/$(DESIGN).v ECO_NEW_NETLIST=$(SYNTH_NETLIST) \
 	    ECO_START_CHAINS=build/flow/scan_chains.txt ECO_SYNCHRONISERS=$(SYNTH_DIR)/synchronisers.txt \
-	    ECO_REWIRE_ONLY=0 \
-	    $(PNR) -log $(MEND_BUILD)/logs/eco_change.log flow/eco_change.tcl > /dev/null \
-	    || { tail -20 $(MEND_BUILD)/logs/eco_change.log; exit 1; }
+	    ECO_REWIRE_ONLY=0 PNR="$(PNR)" \
+	    scripts/eco_rounds.sh $(MEND_BUILD) $(MEND_OVERFLOW_LIMIT) $(MEND_SKEW_LIMIT) $(ECO_RESERVE_LIMIT) \
+	        $(ECO_PLACE_ROUNDS)
 	@cat $(MEND_BUILD)/reports/eco_summary.txt
 
-# The mend adds or moves at most 1% of the start's cells and leaves no router violation.
+# The mend adds or moves at most 1% of the start's cells, leaves no router violation, and meets its
+# own timing and the limits of its placement rounds.
 .PHONY: mend mend-limits
 mend: $(MEND_BUILD)/11_change.odb
 mend-limits: $(MEND_BUILD)/11_change.odb
 	@awk '/^cells_(added|moved) /{ changed += $$2 } /^cells_limit /{ limit = $$2 } \
 	    /^(router|antenna)_violations /{ violations += $$2 } \
-	    END { printf "acquisition mend: %d cells added or moved, limit %d, %d violations\n", changed, limit, violations; \
-	          exit !(limit > 0 && changed <= limit && violations == 0) }' \
+	    /^fresh_overflow /{ overflow = $$2; counted = 1 } /^fresh_overflow_limit /{ overflow_limit = $$2; bounded = 1 } \
+	    /^repaired_timing_met /{ timing_met = $$2 } \
+	    /^register_skew_ps /{ skew = $$2 } /^broadcast_reserve_ns /{ reserve = $$2 } /^round_meets_all /{ all = $$2 } \
+	    END { printf "acquisition mend: %d cells added or moved, limit %d, %d violations, timing met %d, %s gcells over capacity on a fresh global route (limit %s), reserve %s ns, skew %s ps, meets all %d\n", \
+	              changed, limit, violations, timing_met, overflow, overflow_limit, reserve, skew, all; \
+	          exit !(limit > 0 && changed <= limit && violations == 0 && timing_met == 1 && all == 1 && counted && bounded && overflow <= overflow_limit) }' \
 	    $(MEND_BUILD)/reports/eco_summary.txt
 
 ROUTED_DB ?= $(MEND_BUILD)/11_change.odb
