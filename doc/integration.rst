@@ -29,6 +29,13 @@ strobe grid. For the chip:
   block's centre, through three gates, and ``rx_strobe``'s input buffer also
   feeds those gates and a register of the loop. Both pins keep their
   budgets below.
+* ``rx_strobe``'s input cell is an ``sg13g2_buf_1``, where release 1.1 had
+  a delay cell, since the mend's repair sized it down for the path to the
+  loop. Its LEF antenna figures therefore differ: 0.1807 um2 of gate area on
+  Metal4 (0.1092 in release 1.1), with lower area and cut ratios. Every
+  other pin's name, direction, use, layer, shapes and antenna figures equal
+  those of an abstract of release 1.1's routed base
+  (``scripts/compare_pins.py``), on all three revisions.
 * The timing models, netlist, SPEF, SDC, LEF and GDS views are new for every
   revision (``make views``).
 * Clock arrivals are those of release 1.1 (below).

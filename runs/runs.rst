@@ -544,6 +544,60 @@ Runs
      - 511 gcells (fresh global route of the routed revision, run 52)
      - 0
      - 2,896,835
+   * - 57
+     - a932d18
+     - run 52's layouts built again on a new machine (same DEFs); probes of the fresh global route and of eco1's skew
+     - +0.116
+     - 0
+     - +0.090
+     - 657, 523, 511 gcells; 312 to 628 with the mend's cells one gcell away
+     - 0
+     - 2,887,692
+   * - 58
+     - 4845e03's wire rule alone
+     - base, eco1 and eco2 with nets that only gain pins keeping their wires: skew 531.4, 531.6, 528.4 ps
+     -
+     -
+     -
+     - 300, 264, 303 gcells
+     - 0
+     -
+   * - 59
+     - 4845e03's rounds without the constraints read again
+     - placement rounds: the mend's round 8 met 283; eco1's round 1 kept 1.152 ns of reserve
+     -
+     -
+     -
+     - 247, 327 gcells
+     - 0
+     -
+   * - 60
+     - 4845e03 without the rounds' reserve and skew limits
+     - rounds with the constraints read again: eco2's round 1 read 528.8 ps of skew
+     -
+     -
+     -
+     - 247, 324, 288 gcells
+     - 0
+     -
+   * - 61
+     - 4845e03
+     - base, eco1 and eco2 in placement rounds 8, 0 and 4: every figure at or below release 1.1's
+     - +0.116 (eco2 +0.063)
+     - 0
+     - +0.090
+     - 247, 324, 558 gcells (fresh global route of the routed revisions)
+     - 0
+     - 2,887,656
+   * - 62
+     - 4845e03
+     - base, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 29 checks, 101.14 mW; mutants 30 of 30, control 17 of 20
+     - +0.111
+     - 0
+     - +0.100
+     - 247 gcells (fresh global route of the routed revision, run 61)
+     - 0
+     - 2,887,656
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -556,6 +610,8 @@ to 12 are recorded in ``05_closure.rst``, runs 13 to 16, 18, 20 and 23 in
 clean clone and the release runs) in ``07_release.rst``, runs 26 to 32
 (release 1.1) in ``08_power.rst``, runs 33 to 40 (whole and release runs
 of release 1.1) in ``09_release.rst``, runs 41 to 48 (the first acquisition
-mend) in ``10_acquisition.rst``, and runs 49 on (acquisition on the strobe
-grid) in ``11_strobe_grid.rst``. The overflow of runs 33 to 40, 44, 49 and
-52 is that of ``make report-overflow`` on the routed revision.
+mend) in ``10_acquisition.rst``, runs 49 to 56 (acquisition on the strobe
+grid) in ``11_strobe_grid.rst``, and runs 57 on (the fresh global route and
+the skew of the late changes) in ``12_route_and_skew.rst``. The overflow of
+runs 33 to 40, 44, 49, 52 and 57 to 61 is that of ``make report-overflow``
+(or its script) on the routed revision.

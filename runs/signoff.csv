@@ -3,7 +3,7 @@ piddock_tdm,bench_rx_bits_per_cycle,48
 piddock_tdm,bench_steady_end_ns,157262
 piddock_tdm,bench_steady_start_ns,147512
 piddock_tdm,bench_tx_bits_per_cycle,48
-piddock_tdm,cell_area_um2,2.88769e+06
+piddock_tdm,cell_area_um2,2.88766e+06
 piddock_tdm,core_area_um2,7.22081e+06
 piddock_tdm,die_area_um2,7.33829e+06
 piddock_tdm,excepted_endpoints,522
@@ -11,11 +11,11 @@ piddock_tdm,exceptions,12
 piddock_tdm,hold_slack_ns,0.100386
 piddock_tdm,max_delays_ns,6.25
 piddock_tdm,period_ns,6.25
-piddock_tdm,power_mw,101.139
-piddock_tdm,setup_slack_ns,0.111263
+piddock_tdm,power_mw,101.14
+piddock_tdm,setup_slack_ns,0.111175
 piddock_tdm,synth_cells,120134
 piddock_tdm,timed_endpoints,175741
-piddock_tdm,wire_length_um,1.38228e+07
+piddock_tdm,wire_length_um,1.38234e+07
 piddock_tdm_eco1,bench_rx_bits_per_cycle,48
 piddock_tdm_eco1,bench_steady_end_ns,157262
 piddock_tdm_eco1,bench_steady_start_ns,147512
