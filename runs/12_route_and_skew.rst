@@ -264,3 +264,13 @@ minutes, with a peak of 33.2 GiB in use (sampled every 30 s)
 
 The survivors are those of run 54. The drop's worst point is the same
 output buffer at the south-east corner (2.04 mV against 2.00 mV).
+
+Run 63: ``eco1``, whole, with ``--record``
+------------------------------------------
+
+At d92f570 on 6 cores, on run 61's ``eco1`` layout: SIGNOFF PASS, 30 checks,
+in 72 minutes, with a peak of 34.6 GiB in use
+(``excerpts/63_signoff_eco1_record.txt``). The run wrote ``eco1``'s rows of
+``signoff.csv``: setup +0.111 ns, hold +0.100 ns, 101.18 mW (run 55: 101.17
+mW), 48 cells added and 17 removed, static IR drop 0.170% (0.167%). The
+mutant check caught 30 of 30 and 17 of 20, with the survivors of run 62.

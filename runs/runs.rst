@@ -598,6 +598,15 @@ Runs
      - 247 gcells (fresh global route of the routed revision, run 61)
      - 0
      - 2,887,656
+   * - 63
+     - d92f570
+     - eco1, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 30 checks, 101.18 mW; mutants 30 of 30, control 17 of 20
+     - +0.111
+     - 0
+     - +0.100
+     - 324 gcells (fresh global route of the routed revision, run 61)
+     - 0
+     - 2,888,120
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the

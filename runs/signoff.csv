@@ -28,11 +28,11 @@ piddock_tdm_eco1,exceptions,12
 piddock_tdm_eco1,hold_slack_ns,0.100386
 piddock_tdm_eco1,max_delays_ns,6.25
 piddock_tdm_eco1,period_ns,6.25
-piddock_tdm_eco1,power_mw,101.171
-piddock_tdm_eco1,setup_slack_ns,0.111273
+piddock_tdm_eco1,power_mw,101.18
+piddock_tdm_eco1,setup_slack_ns,0.1111
 piddock_tdm_eco1,synth_cells,119880
 piddock_tdm_eco1,timed_endpoints,175756
-piddock_tdm_eco1,wire_length_um,1.38226e+07
+piddock_tdm_eco1,wire_length_um,1.38233e+07
 piddock_tdm_eco2,bench_rx_bits_per_cycle,48
 piddock_tdm_eco2,bench_steady_end_ns,157262
 piddock_tdm_eco2,bench_steady_start_ns,147512
