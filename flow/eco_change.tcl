@@ -270,8 +270,8 @@ set_propagated_clock [all_clocks]
 # that drive it. Cells that feed only other new cells wait for those. A placement round above 0
 # (ECO_PLACE_ROUND) moves every new cell by the same whole number of the global router's gcells,
 # of 7.2 um, on a square spiral around that middle: round 1 one gcell down and left, round 8 one
-# up and right, rounds 9 to 24 two gcells out. The stage's caller tries rounds until the fresh
-# global route of the result meets its limit.
+# up and right, rounds 9 to 24 two gcells out. The stage's caller (scripts/eco_rounds.sh) tries
+# rounds until one meets the change's limits.
 proc spiral_offset {round} {
     set points {{0 0}}
     for {set ring 1} {[llength $points] <= $round} {incr ring} {
