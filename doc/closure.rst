@@ -26,27 +26,27 @@ with the flow's extraction.
    * - sign-off
      - SIGNOFF PASS, 29 checks (run 62)
      - SIGNOFF PASS, 30 checks (run 63)
-     - run 64 not yet ended
+     - SIGNOFF PASS, 30 checks (run 64)
    * - setup slack, worst mode and corner
      - +0.111 ns
      - +0.111 ns
-     - - (flow's own +0.063 ns)
+     - +0.110 ns (flow's own +0.063 ns)
    * - hold slack, worst mode and corner
      - +0.100 ns
      - +0.100 ns
-     - - (flow's own +0.099 ns)
+     - +0.102 ns
    * - power on the workload (goal 125.0 mW)
      - 101.14 mW
      - 101.18 mW
-     - -
+     - 101.29 mW
    * - static IR drop (limit 2%)
      - 0.170%
      - 0.170%
-     - -
+     - 0.170%
    * - DRC (main rules), LVS
      - clean, clean
      - clean, clean
-     - -
+     - clean, clean
    * - global route, gcells over capacity (release 1.1 on a fresh global route: 283, 543, 578)
      - 361 at the flow's stage (the laid-out base); 247 on a fresh global route of the routed revision (open)
      - 324 on a fresh global route of the routed revision (open)
@@ -135,7 +135,8 @@ Open items
   above). The detailed router clears them with no violation.
 * ``eco2``'s placement round moves its transmit logic one gcell from its
   loads, and the flow's final setup slack there is +0.063 ns, where run
-  52's ``eco2`` had +0.116 ns.
+  52's ``eco2`` had +0.116 ns; sign-off's worst setup slack is +0.110 ns
+  (run 64).
 * Two control mutants of a schedule SRAM's read enable during an AHB-Lite
   write and one of the crossbar select gate's enable survive, because no
   port sees their effect. The mutants that remove the resets of

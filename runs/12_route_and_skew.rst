@@ -274,3 +274,15 @@ in 72 minutes, with a peak of 34.6 GiB in use
 ``signoff.csv``: setup +0.111 ns, hold +0.100 ns, 101.18 mW (run 55: 101.17
 mW), 48 cells added and 17 removed, static IR drop 0.170% (0.167%). The
 mutant check caught 30 of 30 and 17 of 20, with the survivors of run 62.
+
+Run 64: ``eco2``, whole, with ``--record``
+------------------------------------------
+
+At c4f3c9e on 6 cores, on run 61's ``eco2`` layout: SIGNOFF PASS, 30 checks,
+in 76 minutes, with a peak of 35.8 GiB in use
+(``excerpts/64_signoff_eco2_record.txt``). The run wrote ``eco2``'s rows of
+``signoff.csv``: setup +0.110 ns, hold +0.102 ns, 101.29 mW (run 56: +0.109
+ns, +0.100 ns, 101.30 mW), 685 cells added and none removed, static IR drop
+0.170% (0.167%). Which path gives sign-off's worst setup slack was not read
+from the run. The mutant check caught 30 of 30
+and 17 of 20, with the survivors of runs 62 and 63.

@@ -607,6 +607,15 @@ Runs
      - 324 gcells (fresh global route of the routed revision, run 61)
      - 0
      - 2,888,120
+   * - 64
+     - c4f3c9e
+     - eco2, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 30 checks, 101.29 mW; mutants 30 of 30, control 17 of 20
+     - +0.110
+     - 0
+     - +0.102
+     - 558 gcells (fresh global route of the routed revision, run 61)
+     - 0
+     - 2,896,880
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the

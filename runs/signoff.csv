@@ -37,16 +37,16 @@ piddock_tdm_eco2,bench_rx_bits_per_cycle,48
 piddock_tdm_eco2,bench_steady_end_ns,157262
 piddock_tdm_eco2,bench_steady_start_ns,147512
 piddock_tdm_eco2,bench_tx_bits_per_cycle,48
-piddock_tdm_eco2,cell_area_um2,2.89683e+06
+piddock_tdm_eco2,cell_area_um2,2.89688e+06
 piddock_tdm_eco2,core_area_um2,7.22081e+06
 piddock_tdm_eco2,die_area_um2,7.33829e+06
 piddock_tdm_eco2,excepted_endpoints,522
 piddock_tdm_eco2,exceptions,12
-piddock_tdm_eco2,hold_slack_ns,0.100371
+piddock_tdm_eco2,hold_slack_ns,0.101667
 piddock_tdm_eco2,max_delays_ns,6.25
 piddock_tdm_eco2,period_ns,6.25
-piddock_tdm_eco2,power_mw,101.296
-piddock_tdm_eco2,setup_slack_ns,0.109264
+piddock_tdm_eco2,power_mw,101.291
+piddock_tdm_eco2,setup_slack_ns,0.10971
 piddock_tdm_eco2,synth_cells,121145
 piddock_tdm_eco2,timed_endpoints,175756
-piddock_tdm_eco2,wire_length_um,1.39013e+07
+piddock_tdm_eco2,wire_length_um,1.38897e+07
