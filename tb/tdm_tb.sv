@@ -1068,6 +1068,7 @@ module tdm_tb;
     int    accepted_before;
     int    first_okay;
     bit    late_error;
+    int    k;
     default_layout();
     build_straight(0, 0);
     bring_up(20 + rnd_below(FRAME));
@@ -1156,6 +1157,35 @@ module tdm_tb;
       wait_fab(6);
       read_reg(PAGE_READY);
     end
+
+    // Reset in mid-traffic on page 1, while page 0's first entry, the schedule row at the
+    // sequencer's reset address, reads a bank at distance 0. The reset stops the sequencer, so
+    // no entry runs after it and STICKY stays clear; a schedule read that went on through the
+    // reset would pass that entry on once the reset ends and set DISTANCE_RANGE.
+    k = int'(image[0][0][11*0+6 +: 4]);
+    set_bank(0, 0, k, 1, 0);
+    bus_q.delete();
+    for (int m = 0; m < memories; m++)
+      for (int h = 0; h < 2; h++)
+        bus_q.push_back(make_xfer(1, sched_addr(m, 0, h), image[0][0][64*m+32*h +: 32]));
+    bus_run();
+    foreach (bus_q[i])
+      if (bus_q[i].resp !== 1'b0)
+        fail($sformatf("schedule write to 0x%04h was meant to get OKAY", bus_q[i].addr));
+    loaded[0][0] = image[0][0];
+    build_straight(1, 0);
+    load_page(1);
+    write_reg(PAGE_READY, 32'h2);
+    wait_lock();
+    start_run(1);
+    wait_periods(4);
+    expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST | SYNC_PHASE | SYNC_SLIP);
+    core_reset_pulse(5);
+    wait_fab(6);
+    read_reg(PAGE_READY);
+    read_reg(CTRL);
+    wait_cycles(2 * FRAME);
+    expect_sticky(0, READ_CONFLICT | DISTANCE_RANGE | COMMIT_LOST);
   endtask
 
   task automatic test_fab_reset();
