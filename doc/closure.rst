@@ -12,7 +12,9 @@ macros, grid and pins unchanged. Release 1.1 added the clock gates of commit
 2fada91 and a clock tree built by the project's script (an own trunk to the
 centre of the sinks, the builder below it, SRAMs on a designed lead).
 Sign-off figures come from a whole sign-off run (``signoff run``) of each
-revision on run 61's layouts with the final bench (runs 62 to 64). Figures
+revision on run 61's layouts: the base's with the present bench (run 66),
+``eco1``'s and ``eco2``'s with the bench before commit 2309f72, which added
+the last part of ``test=core_reset`` (runs 63 and 64). Figures
 marked as the flow's own come from its final timing at sign-off's corners
 with the flow's extraction.
 
@@ -24,7 +26,7 @@ with the flow's extraction.
      - ``eco1``
      - ``eco2``
    * - sign-off
-     - SIGNOFF PASS, 29 checks (run 62)
+     - SIGNOFF PASS, 29 checks (run 66)
      - SIGNOFF PASS, 30 checks (run 63)
      - SIGNOFF PASS, 30 checks (run 64)
    * - setup slack, worst mode and corner
@@ -142,12 +144,15 @@ Open items
   port sees their effect. The mutants that remove the resets of
   ``u_sequencer.entry_s3`` and of a transmit pin's slot counter are
   equivalent (README, section Open items) and survive where their proofs
-  do not finish in time, as on ``eco1`` in run 33.
+  do not finish in time, as on ``eco1`` in run 33 and for
+  ``u_sequencer.entry_s3`` on the base in run 66.
 * The kit's extra DRC rules and the density rules were not run, and no
   run with the release bars was made of release 1.2.
 
 The record of release 1.2 is ``runs/11_strobe_grid.rst``, with its layouts'
-route and skew figures in ``runs/12_route_and_skew.rst``, and that of its
+route and skew figures in ``runs/12_route_and_skew.rst``, the bench's last
+core reset part and the base's sign-off with it in
+``runs/13_reset_address.rst``, and that of its
 first acquisition mend ``runs/10_acquisition.rst``. The records are
 ``runs/08_power.rst`` and ``runs/09_release.rst`` for release 1.1, and
 ``runs/05_closure.rst``, ``runs/06_late_changes.rst`` and

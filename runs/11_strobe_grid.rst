@@ -189,7 +189,7 @@ Run 54: base, whole, with ``--record``
 --------------------------------------
 
 ``signoff run signoff/piddock_tdm.toml --record -j 6`` at 46c1097, on run
-52's base layout with the final bench: SIGNOFF PASS, 29 checks, in 63
+52's base layout with the bench of that commit: SIGNOFF PASS, 29 checks, in 63
 minutes, with a peak of 32.4 GiB in use (sampled every 30 s)
 (``excerpts/54_signoff_base_record.txt``). The run wrote the base's rows of
 ``signoff.csv``.

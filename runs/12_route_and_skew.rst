@@ -238,7 +238,7 @@ Run 62: base, whole, with ``--record``
 --------------------------------------
 
 ``signoff run signoff/piddock_tdm.toml --record -j 6`` at 4845e03, on run
-61's base layout with the final bench: SIGNOFF PASS, 29 checks, in 68
+61's base layout with the bench of that commit: SIGNOFF PASS, 29 checks, in 68
 minutes, with a peak of 33.2 GiB in use (sampled every 30 s)
 (``excerpts/62_signoff_base_record.txt``). The run wrote the base's rows of
 ``signoff.csv``.

@@ -519,7 +519,7 @@ Runs
      -
    * - 54
      - 46c1097
-     - base, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 29 checks, 101.14 mW; mutants 30 of 30, control 17 of 20
+     - base, whole sign-off with ``--record`` on 6 cores, the bench before 2309f72: SIGNOFF PASS, 29 checks, 101.14 mW; mutants 30 of 30, control 17 of 20
      - +0.111
      - 0
      - +0.100
@@ -528,7 +528,7 @@ Runs
      - 2,887,692
    * - 55
      - a3d5fc4
-     - eco1, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 30 checks, 101.17 mW; mutants 30 of 30, control 17 of 20
+     - eco1, whole sign-off with ``--record`` on 6 cores, the bench before 2309f72: SIGNOFF PASS, 30 checks, 101.17 mW; mutants 30 of 30, control 17 of 20
      - +0.111
      - 0
      - +0.100
@@ -537,7 +537,7 @@ Runs
      - 2,888,124
    * - 56
      - b2c41db
-     - eco2, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 30 checks, 101.30 mW; mutants 30 of 30, control 17 of 20
+     - eco2, whole sign-off with ``--record`` on 6 cores, the bench before 2309f72: SIGNOFF PASS, 30 checks, 101.30 mW; mutants 30 of 30, control 17 of 20
      - +0.109
      - 0
      - +0.100
@@ -591,7 +591,7 @@ Runs
      - 2,887,656
    * - 62
      - 4845e03
-     - base, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 29 checks, 101.14 mW; mutants 30 of 30, control 17 of 20
+     - base, whole sign-off with ``--record`` on 6 cores, the bench before 2309f72: SIGNOFF PASS, 29 checks, 101.14 mW; mutants 30 of 30, control 17 of 20
      - +0.111
      - 0
      - +0.100
@@ -600,7 +600,7 @@ Runs
      - 2,887,656
    * - 63
      - d92f570
-     - eco1, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 30 checks, 101.18 mW; mutants 30 of 30, control 17 of 20
+     - eco1, whole sign-off with ``--record`` on 6 cores, the bench before 2309f72: SIGNOFF PASS, 30 checks, 101.18 mW; mutants 30 of 30, control 17 of 20
      - +0.111
      - 0
      - +0.100
@@ -609,13 +609,31 @@ Runs
      - 2,888,120
    * - 64
      - c4f3c9e
-     - eco2, whole sign-off with ``--record`` on 6 cores, final bench: SIGNOFF PASS, 30 checks, 101.29 mW; mutants 30 of 30, control 17 of 20
+     - eco2, whole sign-off with ``--record`` on 6 cores, the bench before 2309f72: SIGNOFF PASS, 30 checks, 101.29 mW; mutants 30 of 30, control 17 of 20
      - +0.110
      - 0
      - +0.102
      - 558 gcells (fresh global route of the routed revision, run 61)
      - 0
      - 2,896,880
+   * - 65
+     - 06b717d, 2309f72
+     - run 61's layouts built again on a new machine: same placement rounds and figures, final DEFs equal (MD5)
+     - +0.116 (eco2 +0.063)
+     - 0
+     - +0.090
+     - 247, 324, 558 gcells (fresh global route of the routed revisions)
+     - 0
+     - 2,887,656
+   * - 66
+     - 2309f72
+     - base, whole sign-off with ``--record`` on 6 cores, bench with the reset-address part of ``test=core_reset``: SIGNOFF PASS, 29 checks, 101.14 mW; mutants 29 of 30, control 17 of 20
+     - +0.111
+     - 0
+     - +0.100
+     - 247 gcells (fresh global route of the routed revision, run 65)
+     - 0
+     - 2,887,656
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
@@ -629,7 +647,9 @@ clean clone and the release runs) in ``07_release.rst``, runs 26 to 32
 (release 1.1) in ``08_power.rst``, runs 33 to 40 (whole and release runs
 of release 1.1) in ``09_release.rst``, runs 41 to 48 (the first acquisition
 mend) in ``10_acquisition.rst``, runs 49 to 56 (acquisition on the strobe
-grid) in ``11_strobe_grid.rst``, and runs 57 on (the fresh global route and
-the skew of the late changes) in ``12_route_and_skew.rst``. The overflow of
-runs 33 to 40, 44, 49, 52 and 57 to 61 is that of ``make report-overflow``
+grid) in ``11_strobe_grid.rst``, runs 57 to 64 (the fresh global route and
+the skew of the late changes) in ``12_route_and_skew.rst``, and runs 65 on
+(a core reset with a faulty entry at the schedule's reset address) in
+``13_reset_address.rst``. The overflow of
+runs 33 to 40, 44, 49, 52, 57 to 61 and 65 is that of ``make report-overflow``
 (or its script) on the routed revision.
