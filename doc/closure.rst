@@ -12,9 +12,9 @@ macros, grid and pins unchanged. Release 1.1 added the clock gates of commit
 2fada91 and a clock tree built by the project's script (an own trunk to the
 centre of the sinks, the builder below it, SRAMs on a designed lead).
 Sign-off figures come from a whole sign-off run (``signoff run``) of each
-revision on run 61's layouts: the base's with the present bench (run 66),
-``eco1``'s and ``eco2``'s with the bench before commit 2309f72, which added
-the last part of ``test=core_reset`` (runs 63 and 64). Figures
+revision on run 61's layouts: the base's and ``eco2``'s with the present
+bench (runs 66 and 67), ``eco1``'s with the bench before commit 2309f72,
+which added the last part of ``test=core_reset`` (run 63). Figures
 marked as the flow's own come from its final timing at sign-off's corners
 with the flow's extraction.
 
@@ -28,7 +28,7 @@ with the flow's extraction.
    * - sign-off
      - SIGNOFF PASS, 29 checks (run 66)
      - SIGNOFF PASS, 30 checks (run 63)
-     - SIGNOFF PASS, 30 checks (run 64)
+     - SIGNOFF PASS, 30 checks (run 67)
    * - setup slack, worst mode and corner
      - +0.111 ns
      - +0.111 ns
@@ -138,20 +138,20 @@ Open items
 * ``eco2``'s placement round moves its transmit logic one gcell from its
   loads, and the flow's final setup slack there is +0.063 ns, where run
   52's ``eco2`` had +0.116 ns; sign-off's worst setup slack is +0.110 ns
-  (run 64).
+  (runs 64 and 67).
 * Two control mutants of a schedule SRAM's read enable during an AHB-Lite
   write and one of the crossbar select gate's enable survive, because no
   port sees their effect. The mutants that remove the resets of
   ``u_sequencer.entry_s3`` and of a transmit pin's slot counter are
   equivalent (README, section Open items) and survive where their proofs
   do not finish in time, as on ``eco1`` in run 33 and for
-  ``u_sequencer.entry_s3`` on the base in run 66.
+  ``u_sequencer.entry_s3`` on the base and ``eco2`` in runs 66 and 67.
 * The kit's extra DRC rules and the density rules were not run, and no
   run with the release bars was made of release 1.2.
 
 The record of release 1.2 is ``runs/11_strobe_grid.rst``, with its layouts'
 route and skew figures in ``runs/12_route_and_skew.rst``, the bench's last
-core reset part and the base's sign-off with it in
+core reset part and the base's and ``eco2``'s sign-off with it in
 ``runs/13_reset_address.rst``, and that of its
 first acquisition mend ``runs/10_acquisition.rst``. The records are
 ``runs/08_power.rst`` and ``runs/09_release.rst`` for release 1.1, and

@@ -73,3 +73,21 @@ of run 62, and the one other survivor is the mutant that removes
 ``u_sequencer.entry_s3``'s reset, which earlier runs proved equivalent and
 which survives where that proof does not finish in time (README, section
 Open items). The routing check ended last, at 7,440 s.
+
+Run 67: ``eco2``, whole, with ``--record``
+------------------------------------------
+
+``signoff run signoff/piddock_tdm_eco2.toml --record -j 6`` at 2309f72, on
+run 65's ``eco2`` layout: SIGNOFF PASS, 30 checks, in 132 minutes (run 64:
+76 minutes); memory was not sampled, and its largest process held 19.2 GiB
+(``excerpts/67_signoff_eco2_record.txt``). The run wrote the same figures to
+``signoff.csv`` as run 64 (setup +0.110 ns, hold +0.102 ns, 101.29 mW, 685
+cells added), and the file is unchanged; static IR drop is 0.170%. The
+mutant check caught 29 of 30 and 17 of 20, with the survivors of run 66:
+``u_sequencer.entry_s3``'s reset, whose proof did not finish in time, and
+the three control survivors of run 64.
+
+``eco1`` had no whole run with this bench: its whole run is still run 63,
+made with the bench before 2309f72, and a third run did not fit in the
+session. Its ``test=core_reset`` with the new part passes in the project
+simulator on its patched sources (table above).

@@ -634,6 +634,15 @@ Runs
      - 247 gcells (fresh global route of the routed revision, run 65)
      - 0
      - 2,887,656
+   * - 67
+     - 2309f72
+     - eco2, whole sign-off with ``--record`` on 6 cores, bench with the reset-address part of ``test=core_reset``: SIGNOFF PASS, 30 checks, 101.29 mW; mutants 29 of 30, control 17 of 20
+     - +0.110
+     - 0
+     - +0.102
+     - 558 gcells (fresh global route of the routed revision, run 65)
+     - 0
+     - 2,896,880
 
 Slack is the slow corner in func mode: placement parasitics for run 02,
 extracted parasitics for run 03, sign-off's parasitics (maximum RC at the
