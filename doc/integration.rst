@@ -428,8 +428,8 @@ Revisions
        keeps the pin's previous bit instead of sending 0
 
 The changes are made on the base revision's routed database. The first adds
-or moves well under 1% of the instances (44 cells added, 19 removed); the
-second adds 688 cells at the transmit read-out and removes or moves none, within its 1% limit
+or moves well under 1% of the instances (48 cells added, 17 removed); the
+second adds 685 cells at the transmit read-out and removes or moves none, within its 1% limit
 (``doc/closure.rst``). Pins, clock tree, macros and grid stay as in
 the base revision, so the LEF pins and the power feed are the same in all
 three. Obstructions, netlist, parasitics, timing models and the reference
